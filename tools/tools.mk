@@ -55,20 +55,21 @@ $(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb FORCE
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
 	@echo "layout: flow/route.tcl"
-	rm -f $(PNR_DIR)/5_eco.odb
 	$(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl
 
-# The final database comes from the ECO stage where one was run after routing.
+$(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb FORCE
+	$(call content_stamp,$(PNR_DIR)/4_route.odb $(BACKEND_COMMON) flow/eco.tcl,$(TOOL_VERSIONS))
+
+$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256
+	@echo "layout: flow/eco.tcl"
+	$(PNR_RUN) -log $(PNR_DIR)/eco.log flow/eco.tcl
+
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$(wildcard $(PNR_DIR)/4_route.odb $(PNR_DIR)/5_eco.odb) $(BACKEND_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(PNR_DIR)/5_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
 
 $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(PNR_DIR)/final.sha256
 	@echo "layout: flow/finish.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl
-
-$(PNR_DIR)/5_eco.odb: $(PNR_DIR)/4_route.odb FORCE
-	@echo "layout: flow/eco.tcl"
-	$(PNR_RUN) -log $(PNR_DIR)/eco.log flow/eco.tcl
 
 # Timing views, one session for each corner
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DEF)
