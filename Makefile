@@ -16,9 +16,8 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BACKEND_SCRIPTS := flow/backend_settings.tcl flow/stage_reports.tcl flow/cts.tcl flow/route.tcl flow/eco.tcl \
-  flow/finish.tcl flow/timing_view.tcl flow/picture.tcl flow/route_picture.tcl
-PLACE_INPUTS = $(filter-out flow/settings.tcl $(BACKEND_SCRIPTS),$(wildcard flow/*.tcl))
+PLACE_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/place.tcl \
+  flow/scan_stitch.tcl
 
 # Stage outputs
 SYN_NETLIST := $(SYN_DIR)/$(TOP).v

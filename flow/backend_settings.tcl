@@ -132,14 +132,15 @@ set axi_inverter_master INVx3_ASAP7_75t_SL
 set scan_delay_limit 16
 
 # Timing repair margins, in ps
-# The hold margin covers the few ps by which a block reads worse inside the chip.
+# The block keeps 10 ps of hold at FF for the few ps by which it reads worse inside the chip.
+# Repair runs on the flow's own extraction, which reads hold up to 4.8 ps better than sign-off's
+# (scripts/extraction_gap.py on run R06: worst gap over 4,800 FF hold endpoints in both modes),
+# so every repair aims 5 ps above the block's margin.
 set setup_margin 5
 set hold_margin 10
+set extraction_hold_gap 5
+set repair_hold_margin [expr {$hold_margin + $extraction_hold_gap}]
 set hold_buffer_percent 30
-
-# The ECO repairs misses only. Padding every end up to the hold margin again on sign-off's
-# parasitics added thousands of buffers to a layout that already passed.
-set eco_hold_margin 0
 
 # Routing
 set route_layer_adjustment 0.10
@@ -150,22 +151,6 @@ foreach vt {R L SL} {
   lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
-# Sign-off parasitics for the ECO stage, one SPEF per corner
-set signoff_parasitics_dir [env_or PNR_SIGNOFF_SPEF_DIR [file join $root build signoff otu4_tx parasitics]]
-
 # Hand-off
 set handoff_dir [env_or PNR_HANDOFF_DIR [file join $root build handoff]]
 set extraction_rules [file join $platform_dir rcx_patterns.rules]
-
-# Latest routed stage: the ECO database only if it is newer than the routed one
-proc routed_stage {} {
-  set routed [stage_file 4_route odb]
-  set eco [stage_file 5_eco odb]
-  if {![file exists $routed]} {
-    error "no routed stage in $::out_dir"
-  }
-  if {[file exists $eco] && [file mtime $eco] >= [file mtime $routed]} {
-    return 5_eco
-  }
-  return 4_route
-}

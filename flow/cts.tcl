@@ -409,7 +409,7 @@ foreach name [concat $lane_path_nets $lane_nets] {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 flow_hook cts_repaired
 

@@ -10,25 +10,12 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 flow_hook eco_start
 
-# Read the sign-off parasitics, one file per corner
-# Files older than the routed database belong to another layout and are left out. Without
-# them the stage extracts its own, which reads a little apart from sign-off.
-set spef_found 0
-set routed_time [file mtime [stage_file 4_route odb]]
-foreach scene $repair_scenes {
-  set corner [lindex [split $scene _] end]
-  set spef [glob -nocomplain [file join $signoff_parasitics_dir *[string toupper $corner]*.spef]]
-  if {[llength $spef] == 1 && [file mtime [lindex $spef 0]] > $routed_time} {
-    read_spef -corner $scene [lindex $spef 0]
-    incr spef_found
-  }
-}
-if {$spef_found == 0} {
-  puts "eco: no current sign-off parasitics in $signoff_parasitics_dir, extracting"
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef [stage_file 4_route spef]
-  read_spef [stage_file 4_route spef]
-}
+# Extract the routed layout
+# The stage reads only its input database, so that a clean build and a rebuilt one give the
+# same layout. The hold margin below allows for the gap between this extraction and sign-off's.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef [stage_file 4_route spef]
+read_spef [stage_file 4_route spef]
 
 open_summary 5_eco
 summary_line "before the ECO"
@@ -71,9 +58,9 @@ proc lane_port_hold {} {
 set ser_scan_delays 0
 set lane_hold [lane_port_hold]
 set lane_hold_before $lane_hold
-if {$lane_hold < $eco_hold_margin} {
+if {$lane_hold < $repair_hold_margin} {
   lassign [$ser_mux getLocation] x y
-  while {$lane_hold < $hold_margin && $ser_scan_delays < $scan_delay_limit} {
+  while {$lane_hold < $repair_hold_margin && $ser_scan_delays < $scan_delay_limit} {
     insert_buffer -buffer_cell $scan_delay_cell -load_pins [get_pins [$ser_mux getName]/B1] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 0.27}]] \
       -buffer_name ser_scan_delay -net_name ser_scan_delay
@@ -85,13 +72,13 @@ summary_line [format "ser_clk mux scan input: %d buffers, lane port hold in shif
   $ser_scan_delays $lane_hold_before $lane_hold]
 
 set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
+set hold_miss [expr {[worst_slack -min] < $repair_hold_margin}]
 summary_line "setup misses $setup_miss, hold misses $hold_miss"
 if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_miss} {
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
 }
 detailed_placement
 foreach inst $held {

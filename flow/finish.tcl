@@ -2,12 +2,10 @@
 
 source [file join [file dirname [info script]] backend_settings.tcl]
 
-# Read the last routed stage
+# Read the ECO stage
 set_thread_count $backend_threads
 read_physical_views
-set stage [routed_stage]
-read_db [stage_file $stage odb]
-puts "finish: final layout from $stage"
+read_db [stage_file 5_eco odb]
 file mkdir $handoff_dir
 
 # Write the final database for sign-off
