@@ -55,6 +55,7 @@ $(SYN_DIR)/rtl.f: design.json FORCE
 synth: $(SYN_NETLIST)
 
 place: $(PLACED_DEF)
+	python3 scripts/cell_count.py $(PLACED_DEF)
 
 layout: $(FINAL_DEF) $(FINAL_GDS) $(PNR_DIR)/place.png $(PNR_DIR)/route.png
 

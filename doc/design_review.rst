@@ -185,6 +185,9 @@ their ``test=`` argument.
      - A scan chain that ends on a lane output flop drives ``scan_out`` from ser_clk, while the
        functional constraints time ``scan_out`` against core_clk, so the crossing check found an
        unlisted crossing.
-     - low
-     - Listed as a crossing of no function: ``scan_out`` carries data only in shift mode.
-     - The sign-off crossing check.
+     - medium
+     - The stitching ends every chain on a core_clk or axi_clk flop that drives no output port,
+       and starts none on a port flop. The last chain takes the nearest core_clk flop, behind one
+       more lockup latch. The crossing is no longer listed, and a lane bit no longer carries a
+       scan wire across the block.
+     - The floorplan check (chain ends) and the sign-off crossing check.

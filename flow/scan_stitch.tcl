@@ -51,18 +51,26 @@ foreach inst $scan_flops {
 # not end on one.
 set sync_first_stage_pattern {*_sync*.stage\[0\]*}
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc path_cell {inst} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
+}
+
 proc first_stage {inst} {
   if {[string match $::sync_first_stage_pattern [$inst getName]]} {
     return 1
   }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return 0
     }
@@ -70,12 +78,56 @@ proc first_stage {inst} {
     if {[info exists ::domain($name)]} {
       return [expr {$::domain($name) ne $::domain([bare [$inst getName]])}]
     }
-    if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
+    if {![path_cell $driver]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
   }
   return 0
+}
+
+# Flops that drive an output port, directly or through buffers and inverters. A chain
+# must not start or end on one, because the scan wire to its port would load the port bit.
+array unset drives_port
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      set drives_port([bare [$driver getName]]) [$bterm getName]
+      break
+    }
+    if {![path_cell $driver]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set port_scan_flops 0
+foreach inst $scan_flops {
+  if {[info exists drives_port([bare [$inst getName]])]} {
+    incr port_scan_flops
+  }
+}
+puts "scan: [array size drives_port] flops drive output ports, $port_scan_flops of them scan flops"
+
+proc port_flop {inst} {
+  return [info exists ::drives_port([bare [$inst getName]])]
+}
+
+# The scan ports are timed on core_clk, so a chain that ended on a ser_clk flop would give
+# its scan_out an asynchronous path.
+set scan_out_domains {axi_clk core_clk}
+
+proc may_end {inst} {
+  set clock $::domain([bare [$inst getName]])
+  return [expr {![port_flop $inst] && ![first_stage $inst] && [lsearch -exact $::scan_out_domains $clock] >= 0}]
 }
 
 # Order the flops: domain, band, then x along the band
@@ -90,9 +142,26 @@ foreach inst $scan_flops {
   }
   lappend keyed [list $rank $band $along $inst]
 }
+
+# Sweep the first domain upwards and each further one from its end nearer to where the
+# domain before it stopped, so the links between domains stay short. As placed, ser_clk
+# comes out swept downwards and ends near the scan outputs on the bottom edge.
 set ordered {}
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
-  lappend ordered [lindex $entry 3]
+set last_band 0
+for {set rank 0} {$rank <= [llength $scan_domain_order]} {incr rank} {
+  set group [lsearch -all -inline -integer -index 0 $keyed $rank]
+  if {$group eq ""} {
+    continue
+  }
+  set bands [lsort -integer -unique [lmap entry $group {lindex $entry 1}]]
+  set sweep -increasing
+  if {[llength $ordered] > 0 && abs($last_band - [lindex $bands end]) < abs($last_band - [lindex $bands 0])} {
+    set sweep -decreasing
+  }
+  foreach entry [lsort -integer $sweep -index 1 [lsort -integer -index 2 $group]] {
+    lappend ordered [lindex $entry 3]
+  }
+  set last_band [expr {$sweep eq "-increasing" ? [lindex $bands end] : [lindex $bands 0]}]
 }
 
 # Cut the path into chains of equal length
@@ -102,15 +171,65 @@ if {$chain_length > $scan_chain_limit} {
 }
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set members [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
-  # Move a synchronizer's first stage off the end of the chain
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index > 0 && [first_stage [lindex $members $index]]} {incr index -1} {}
-  if {$index != $last} {
-    set tail [lindex $members $index]
-    set members [linsert [lreplace $members $index $index] end $tail]
+  lappend chains [lrange $ordered [expr {$chain * $chain_length}] [expr {($chain + 1) * $chain_length - 1}]]
+}
+
+# End each chain on a flop that may end it
+# Where the last flop may not, the nearest one on the die that may takes its place, also
+# from another chain. The last chain ends in ser_clk and takes a core_clk flop this way,
+# behind one more lockup latch, so chain lengths can differ by a flop or two.
+set end_candidates {}
+foreach inst $ordered {
+  if {[may_end $inst]} {
+    lappend end_candidates $inst
   }
-  lappend chains $members
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set last [lindex $chains $chain end]
+  if {[may_end $last]} {
+    continue
+  }
+  set fixed {}
+  foreach members $chains {
+    lappend fixed [lindex $members 0] [lindex $members end]
+  }
+  lassign [$last getLocation] last_x last_y
+  set best ""
+  foreach inst $end_candidates {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+    if {($best eq "" || $distance < $best_distance) && [lsearch -exact $fixed $inst] < 0} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan: no flop may end chain $chain"
+  }
+  for {set donor 0} {$donor < $scan_chain_count} {incr donor} {
+    set index [lsearch -exact [lindex $chains $donor] $best]
+    if {$index >= 0} {
+      lset chains $donor [lreplace [lindex $chains $donor] $index $index]
+      break
+    }
+  }
+  lset chains $chain end+1 $best
+  puts [format "scan: chain %d ends on %s from chain %d, %.1f um from %s" $chain [bare [$best getName]] $donor \
+    [expr {double($best_distance) / $dbu}] [bare [$last getName]]]
+}
+
+# Start each chain on its first flop that drives no port
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set last [expr {[llength $members] - 1}]
+  for {set index 0} {$index < $last && [port_flop [lindex $members $index]]} {incr index} {}
+  if {$index == $last} {
+    error "scan: no flop may start chain $chain"
+  }
+  if {$index != 0} {
+    set head [lindex $members $index]
+    lset chains $chain [linsert [lreplace $members $index $index] 0 $head]
+  }
 }
 
 # Output net of a flop or latch, made if the pin is open
@@ -218,3 +337,8 @@ foreach members $chains {
   lappend lengths [llength $members]
 }
 puts "scan: $flop_count flops in $scan_chain_count chains of $lengths, $lockup_count lockup latches"
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set first [lindex $chains $chain 0]
+  set last [lindex $chains $chain end]
+  puts "scan: chain $chain from [bare [$first getName]] ($domain([bare [$first getName]])) to [bare [$last getName]] ($domain([bare [$last getName]]))"
+}

@@ -67,13 +67,6 @@ scheme = "synchroniser"
 from = ["u_lane_tx*.underrun*"]
 reason = "sticky underrun flags into core_clk through two-stage sync_cell"
 
-# Scan outputs
-[[crossing]]
-scheme = "other"
-from = ["u_lane_tx*.lane_data*"]
-to = ["scan_out*"]
-reason = "a scan chain may end on a lane output flop, which drives its scan_out port directly; scan_out carries data only in shift mode, where every flop runs on scan_clk, and nothing reads it in functional mode"
-
 # Resets
 [[crossing]]
 scheme = "reset"

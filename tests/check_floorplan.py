@@ -20,7 +20,7 @@ SCAN_CHAIN_LIMIT = 2200
 TOP_SIGNAL_LAYER = 7
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_")
-PATH_CELL = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_")
+PATH_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_")
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SYNC_FIRST_STAGE = "*sync*.stage[[]0[]]*"
 
@@ -70,7 +70,7 @@ def unescape(name):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "nets": {}, "special": [], "blockages": []}
+    design = {"components": {}, "pins": {}, "outputs": set(), "nets": {}, "special": [], "blockages": []}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     scale = float(units.group(1))
     die = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text)
@@ -93,6 +93,8 @@ def read_def(path):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
+        if re.search(r"\+ DIRECTION OUTPUT\b", entry):
+            design["outputs"].add(unescape(words[1]))
         layer = re.search(r"\+ LAYER (\w+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED|COVER) \(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
         if not layer or not place:
@@ -205,6 +207,24 @@ def trace_chains(design, failures):
                     todo.append(pin_nets[(inst, "Y")])
         return targets
 
+    def ports_driven(flop):
+        # Output ports that a flop reaches through buffers and inverters only
+        ports = set()
+        todo = [pin_nets.get((flop, "QN"))]
+        seen = set()
+        while todo:
+            current = todo.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                if inst == "PIN":
+                    if pin in design["outputs"]:
+                        ports.add(pin)
+                elif PATH_CELL.match(components[inst]["master"]) and pin == "A":
+                    todo.append(pin_nets.get((inst, "Y")))
+        return ports
+
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
     chained = set()
     lengths = []
@@ -214,6 +234,7 @@ def trace_chains(design, failures):
         net = port_nets.get(port)
         length = 0
         end = None
+        first_flop = None
         last_flop = None
         seen = set()
         while net is not None:
@@ -228,6 +249,7 @@ def trace_chains(design, failures):
                 if kind == "flop":
                     length += 1
                     chained.add(inst)
+                    first_flop = first_flop or inst
                     last_flop = inst
                     net = pin_nets.get((inst, "QN"))
                 else:
@@ -243,6 +265,11 @@ def trace_chains(design, failures):
         if last_flop:
             failures.check(not fnmatch.fnmatchcase(last_flop, SYNC_FIRST_STAGE),
                            f"chain {chain} ends on {last_flop}, not on a synchronizer's first stage")
+            others = sorted(ports_driven(last_flop) - {f"scan_out[{chain}]"})
+            failures.check(not others, f"chain {chain} end {last_flop} drives no port but scan_out[{chain}] ({others[:3]})")
+        if first_flop:
+            others = sorted(ports_driven(first_flop))
+            failures.check(not others, f"chain {chain} start {first_flop} drives no port ({others[:3]})")
     print(f"  chain lengths {lengths}, {lockups} lockup latches")
     failures.check(chained == scan_flops, f"every scan flop is in a chain ({len(chained)} of {len(scan_flops)})")
 
@@ -252,6 +279,7 @@ def main():
     parser.add_argument("--def", dest="def_file", default=os.path.join(ROOT, "build", "pnr", "2_place.def"))
     parser.add_argument("--band", nargs=2, type=float, default=UTILIZATION_BAND, metavar=("LOW", "HIGH"))
     parser.add_argument("--no-scan", action="store_true", help="skip the chains (floorplan database)")
+    parser.add_argument("--scan-only", action="store_true", help="check the chains alone")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -266,6 +294,10 @@ def main():
         print("check_floorplan: FAIL the layout or the kit's LEF is empty")
         return 1
     failures = Failures()
+    if args.scan_only:
+        print("scan chains")
+        trace_chains(design, failures)
+        return verdict(failures)
 
     # Outline
     print("outline")
@@ -409,6 +441,10 @@ def main():
         print("scan chains")
         trace_chains(design, failures)
 
+    return verdict(failures)
+
+
+def verdict(failures):
     if failures.items:
         print(f"check_floorplan: FAIL, {len(failures.items)} checks failed")
         return 1
