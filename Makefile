@@ -66,9 +66,25 @@ $(PNR_DIR)/place.png: $(PLACED_DEF) flow/picture.tcl
 $(PNR_DIR)/route.png: $(FINAL_DEF) flow/route_picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/route_picture.tcl
 
+# Picture of the units for the README
+.PHONY: picture
+
+picture: $(PNR_DIR)/units.png
+
+$(PNR_DIR)/units.png: $(FINAL_DEF) flow/unit_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/unit_picture.tcl
+
 handoff: layout $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 
-# Timing repair on the routed design, with the sign-off parasitics of the last run where they are newer
+# PHY black-box views from the final layout
+PHY_VIEWS := $(addprefix $(HANDOFF_DIR)/phy_tx_lanes.,lef lib sv)
+
+handoff: $(PHY_VIEWS)
+
+$(PHY_VIEWS) &: $(FINAL_DEF) scripts/phy_views.py
+	python3 scripts/phy_views.py --def $(FINAL_DEF) --out $(HANDOFF_DIR)
+
+# Timing repair on the routed design, on its own extraction
 eco: $(PNR_DIR)/5_eco.odb
 
 # Equivalence of the synthesized and the placed netlist with the RTL

@@ -3,6 +3,10 @@
 include = "signoff/otu4_tx.limits.toml"
 design = "design.json"
 
+# Layout folder; another can be judged with -D layout=FOLDER
+[vars]
+layout = "build/pnr"
+
 # Modes
 [[mode]]
 name = "func"
@@ -15,8 +19,13 @@ sdc = ["constraints/otu4_tx_shift.sdc"]
 # Views
 [files]
 synth = "build/syn/otu4_tx.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# PHY black-box views, as make handoff writes them from the final layout
+[[rebuilt]]
+committed = "views/phy_tx_lanes.*"
+built = "build/handoff/phy_tx_lanes.*"
 
 # SRAMs
 [[macro]]

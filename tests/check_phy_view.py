@@ -12,6 +12,8 @@ LANE_BITS = 40
 SETUP_PS = 300.0
 HOLD_PS = 250.0
 LOAD_FF = 10.0
+PIN_LAYER = "M4"
+TOLERANCE_UM = 0.0005
 LANE_PIN = re.compile(r"^(lane(\d)_data\[(\d+)\]|fwd_clk\[(\d)\])$")
 TIME_UNITS_PS = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0}
 CAP_UNITS_FF = {"ff": 1.0, "pf": 1000.0}
@@ -26,26 +28,47 @@ def lane_of(pin):
     return int(match.group(2) if match.group(2) is not None else match.group(4))
 
 
-# Placed DEF: lane pins of the block, top to bottom
+# Placed DEF: lane pins of the block, top to bottom, and the M4 tracks
 def read_def(path):
     text = open(path).read()
     if "\nPINS" not in text:
         raise Unreadable(f"{path} has no PINS section")
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     scale = float(units.group(1)) if units else 1000.0
+    tracks = re.search(rf"^TRACKS\s+Y\s+(-?\d+)\s+DO\s+\d+\s+STEP\s+(\d+)\s+LAYER\s+{PIN_LAYER}\s*;", text, re.M)
+    if tracks is None:
+        raise Unreadable(f"{path} has no horizontal {PIN_LAYER} tracks")
     section = text[text.index("\nPINS"):text.index("END PINS")]
     pins = []
     for entry in section.split(";\n"):
         name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
         place = re.search(r"(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         if name and place and LANE_PIN.match(name.group(1)):
-            pins.append((name.group(1), int(place.group(1)) / scale, int(place.group(2)) / scale))
+            shape = re.search(r"LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+            if shape is None:
+                raise Unreadable(f"block pin {name.group(1)} in {path} has no shape")
+            x0, y0, x1, y1 = (int(value) for value in shape.groups()[1:])
+            x, y = int(place.group(1)), int(place.group(2))
+            pins.append((name.group(1), (x + max(x0, x1)) / scale, (y + (y0 + y1) / 2) / scale, shape.group(1)))
     area = re.search(r"DIEAREA((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)\s*;", text)
     corners = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", area.group(1))] if area else []
-    return sorted(pins, key=lambda pin: -pin[2]), corners
+    return sorted(pins, key=lambda pin: -pin[2]), corners, (int(tracks.group(1)) / scale, int(tracks.group(2)) / scale)
 
 
-# LEF: pins of the macro with the centre of their first shape
+# Notch corner and size: the one die corner on no side of the bounding box, with the notch at the top right
+def notch_of(die):
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    inner = [(x, y) for x, y in die if x not in (min(xs), max(xs)) and y not in (min(ys), max(ys))] if die else []
+    if len(die) != 6 or len(inner) != 1:
+        return None
+    corner_x, corner_y = inner[0]
+    if (corner_x, max(ys)) not in die or (max(xs), corner_y) not in die:
+        return None
+    return (corner_x, corner_y), (max(xs) - corner_x, max(ys) - corner_y)
+
+
+# LEF: pins of the macro with their first shape, and the extent of every shape
 def read_lef(path):
     text = re.sub(r"#[^\n]*", "", open(path).read())
     macro = re.search(rf"MACRO\s+{CELL}\b(.*?)END\s+{CELL}\b", text, re.S)
@@ -57,13 +80,20 @@ def read_lef(path):
     for name, pin_body in re.findall(r"\bPIN\s+(\S+)\s(.*?)\bEND\s+\1(?=\s)", body, re.S):
         direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
         use = re.search(r"USE\s+(\w+)", pin_body)
+        layer = re.search(r"LAYER\s+(\S+)\s*;", pin_body)
         rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body)
-        if rect is None:
+        if rect is None or layer is None:
             raise Unreadable(f"pin {name} in {path} has no shape")
         x0, y0, x1, y1 = (float(value) for value in rect.groups())
         pins.append({"name": name, "direction": direction.group(1) if direction else None,
-                     "use": use.group(1) if use else "SIGNAL", "x": min(x0, x1), "y": (y0 + y1) / 2})
-    return sorted(pins, key=lambda pin: -pin["y"]), (float(size.group(1)), float(size.group(2))) if size else None
+                     "use": use.group(1) if use else "SIGNAL", "layer": layer.group(1),
+                     "x": min(x0, x1), "y": (y0 + y1) / 2})
+    rects = [[float(value) for value in rect]
+             for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)]
+    extent = (min(min(r[0], r[2]) for r in rects), min(min(r[1], r[3]) for r in rects),
+              max(max(r[0], r[2]) for r in rects), max(max(r[1], r[3]) for r in rects)) if rects else None
+    return (sorted(pins, key=lambda pin: -pin["y"]), (float(size.group(1)), float(size.group(2))) if size else None,
+            extent)
 
 
 # Liberty: a small group parser
@@ -223,8 +253,8 @@ def check():
 
     # Read the four files
     try:
-        def_pins, die = read_def(args.def_file)
-        lef_pins, size = read_lef(args.lef)
+        def_pins, die, tracks = read_def(args.def_file)
+        lef_pins, size, extent = read_lef(args.lef)
         lib_pins, time_scale, cap_scale = read_liberty(args.lib)
         model_pins = read_model(args.model)
     except (OSError, Unreadable, IndexError, KeyError, ValueError) as error:
@@ -242,10 +272,10 @@ def check():
     # Block pins: all lane pins, on one vertical edge
     if len(def_pins) != expected:
         faults.append(f"the DEF has {len(def_pins)} lane pins, expected {expected}")
-    edges = sorted({round(x, 3) for _, x, _ in def_pins})
+    edges = sorted({round(x, 3) for _, x, _, _ in def_pins})
     if len(edges) > 1:
         faults.append(f"the block's lane pins stand at {len(edges)} x positions, not on one edge")
-    block_order = [name for name, _, _ in def_pins]
+    block_order = [name for name, _, _, _ in def_pins]
     block_set = set(block_order)
 
     # Same pins in every view
@@ -278,14 +308,54 @@ def check():
             faults.append(f"LEF pin {pin['name']} is {pin['direction']} {pin['use']}, expected INPUT {wanted}")
             break
 
-    # Offset of each PHY pin from its block pin with the macro at the notch corner
-    notch = [corner for corner in die if corner[0] not in (min(x for x, _ in die), max(x for x, _ in die))
-             and corner[1] not in (min(y for _, y in die), max(y for _, y in die))] if die else []
-    if notch and lef_order == block_order:
-        corner_x, corner_y = notch[0]
-        worst = max(abs(pin["y"] + corner_y - block[2]) for pin, block in zip(lef_pins, def_pins))
-        print(f"check_phy_view: with the macro at the notch corner ({corner_x:.3f}, {corner_y:.3f}) "
-              f"each PHY pin is within {worst * 1000:.1f} nm of its block pin in y")
+    # Fit of the macro in the notch
+    notch = notch_of(die)
+    if notch is None:
+        faults.append("the DEF's die area is not an L with the notch at the top right")
+    else:
+        (corner_x, corner_y), (notch_width, notch_height) = notch
+        print(f"check_phy_view: notch corner ({corner_x:.3f}, {corner_y:.3f}), notch {notch_width:.3f} x "
+              f"{notch_height:.3f} um")
+        if size is None:
+            faults.append("the LEF macro has no SIZE")
+        elif size[0] > notch_width + TOLERANCE_UM or size[1] > notch_height + TOLERANCE_UM:
+            faults.append(f"the macro, {size[0]:.3f} x {size[1]:.3f} um, does not fit the notch, "
+                          f"{notch_width:.3f} x {notch_height:.3f} um")
+        if size and extent and (min(extent[:2]) < -TOLERANCE_UM or extent[2] > size[0] + TOLERANCE_UM
+                                or extent[3] > size[1] + TOLERANCE_UM):
+            faults.append(f"the LEF has shapes outside its SIZE, from ({extent[0]:.3f}, {extent[1]:.3f}) "
+                          f"to ({extent[2]:.3f}, {extent[3]:.3f})")
+        outside = [name for name, x, _, _ in def_pins if abs(x - corner_x) > TOLERANCE_UM]
+        if outside:
+            faults.append(f"{len(outside)} block pins do not end on the notch edge x = {corner_x:.3f}, "
+                          f"first {outside[0]}")
+
+        # PHY pins on the M4 tracks of their block pins
+        track_start, track_step = tracks
+        block = {name: (y, layer) for name, _, y, layer in def_pins}
+        off_track = [name for name, _, y, _ in def_pins
+                     if abs((y - track_start) / track_step - round((y - track_start) / track_step)) * track_step
+                     > TOLERANCE_UM]
+        if off_track:
+            faults.append(f"{len(off_track)} block pins are off the {PIN_LAYER} tracks, first {off_track[0]}")
+        layers = [pin["name"] for pin in lef_pins if pin["layer"] != PIN_LAYER]
+        layers += [name for name, _, _, layer in def_pins if layer != PIN_LAYER]
+        if layers:
+            faults.append(f"{len(layers)} lane pins are not on {PIN_LAYER}, first {layers[0]}")
+        detached = [pin["name"] for pin in lef_pins if abs(pin["x"]) > TOLERANCE_UM]
+        if detached:
+            faults.append(f"{len(detached)} LEF pins do not reach the macro's left edge, first {detached[0]}")
+        offsets = sorted(((corner_y + pin["y"] - block[pin["name"]][0], pin["name"]) for pin in lef_pins
+                          if pin["name"] in block), key=lambda pair: -abs(pair[0]))
+        off = [(offset, name) for offset, name in offsets if abs(offset) > TOLERANCE_UM]
+        if off:
+            offset, name = off[0]
+            counted = f"{len(off)} PHY pins are" if len(off) > 1 else "1 PHY pin is"
+            faults.append(f"{counted} off the block pin's {PIN_LAYER} track, worst {name} by "
+                          f"{offset * 1000:+.1f} nm ({offset / track_step:+.2f} tracks)")
+        elif offsets:
+            print(f"check_phy_view: with the macro at the notch corner every PHY pin is on its block pin's "
+                  f"{PIN_LAYER} track, {len(offsets)} pins")
 
     # Liberty pins, clocks, capacitance and arcs
     arcs = 0
@@ -330,7 +400,8 @@ def check():
     if faults:
         print(f"PHY VIEW FAIL: {len(faults)} fault{'' if len(faults) == 1 else 's'}")
         return 1
-    print(f"PHY VIEW PASS: {expected} pins in the block's lane order in LEF, Liberty and model")
+    print(f"PHY VIEW PASS: {expected} pins in the block's lane order in LEF, Liberty and model, "
+          f"the macro in the notch with each pin on its block pin's {PIN_LAYER} track")
     return 0
 
 

@@ -71,6 +71,32 @@ else
   wrong=$((wrong + 1))
 fi
 
+# PHY black-box view against the layout's lane pins
+if [ -f "$layout" ]; then
+  expect phy_view_narrow_lane 1 "check_phy_view: the model lacks 1 of the block's lane pins, first lane3_data\[39\]" \
+    python3 tests/check_phy_view.py --def "$layout" --model tests/cases/phy_view_narrow_lane.sv
+  expect phy_view_shifted_pin 1 \
+    "check_phy_view: 1 PHY pin is off the block pin's M4 track, worst lane2_data\[7\] by \+48\.0 nm \(\+1\.00 tracks\)" \
+    python3 tests/check_phy_view.py --def "$layout" --lef tests/cases/phy_view_shifted_pin.lef
+  expect phy_view_too_large 1 \
+    'check_phy_view: the macro, 118\.800 x 125\.000 um, does not fit the notch, 118\.800 x 118\.800 um' \
+    python3 tests/check_phy_view.py --def "$layout" --lef tests/cases/phy_view_too_large.lef
+else
+  echo "selftest: no routed layout ($layout)"
+  echo "  the bad PHY views were not tried"
+  wrong=$((wrong + 1))
+fi
+
+# Scan chain ends on port flops
+expect scan_chain_ends_on_port_flop 1 '^  FAIL  chain 7 end u_lane_tx0\.lane_data\[9\]\S* drives no port but scan_out\[7\] \(\[.lane0_data\[9\].\]\)' \
+  python3 tests/check_floorplan.py --scan-only --def tests/cases/scan_port_flop.def
+expect scan_chain_starts_on_port_flop 1 '^  FAIL  chain 3 start u_axi_regs\.s_axi_rdata\[5\]\S* drives no port \(\[.s_axi_rdata\[5\].\]\)' \
+  python3 tests/check_floorplan.py --scan-only --def tests/cases/scan_port_flop.def
+
+# Cells as placed
+expect cell_count_unreadable 2 '^CELL COUNT FAIL: not counted, no COMPONENTS section' \
+  python3 scripts/cell_count.py tests/cases/four_state_unknown_ready.v
+
 # Verdict
 if [ "$wrong" -eq 0 ]; then
   echo "OWN CHECKS SELFTEST PASS: $cases bad inputs, each failed as it should"
