@@ -142,6 +142,10 @@ set extraction_hold_gap 5
 set repair_hold_margin [expr {$hold_margin + $extraction_hold_gap}]
 set hold_buffer_percent 30
 
+# Slew and load margins of the ECO's design repair, in percent of the Liberty limits
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # Routing
 set route_layer_adjustment 0.10
 set route_seed 0

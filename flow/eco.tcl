@@ -71,6 +71,17 @@ if {$lane_hold < $repair_hold_margin} {
 summary_line [format "ser_clk mux scan input: %d buffers, lane port hold in shift %.1f to %.1f ps" \
   $ser_scan_delays $lane_hold_before $lane_hold]
 
+# Repair slew and load on the extracted wires
+# Case analysis holds scan_en and test_mode, and the timer then gives their nets no slew, so
+# long branches of both went over the slew limit unseen. The functional mode's case analysis
+# on the two ports is lifted while limits are checked and repaired, and set again after.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_limit_violations "before the ECO"
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+report_limit_violations "after repair_design"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 set setup_miss [expr {[worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < $repair_hold_margin}]
 summary_line "setup misses $setup_miss, hold misses $hold_miss"
@@ -139,6 +150,10 @@ write_spef [stage_file 5_eco spef]
 read_spef [stage_file 5_eco spef]
 summary_line "after the ECO, extracted"
 report_scene_slack
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_limit_violations "after the ECO, extracted"
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_clock_trees
 report_lane_pins
 summary_line "nets changed $changed, detailed route violations $violations"

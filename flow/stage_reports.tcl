@@ -24,6 +24,17 @@ proc report_scene_slack {} {
   }
 }
 
+# Pins over their slew or capacitance limit in any scene
+proc limit_violations {kind} {
+  with_output_to_variable text {report_check_types -$kind -violators -no_line_splits}
+  return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+proc report_limit_violations {when} {
+  summary_line [format "%s: %d pins over their slew limit, %d over their capacitance limit" $when \
+    [limit_violations max_slew] [limit_violations max_capacitance]]
+}
+
 # Early and late clock arrival at a register clock pin in one scene, as {early late}
 proc clock_pin_arrival {pin clock scene} {
   with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
