@@ -43,6 +43,9 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = lef_files
     options.lefdef_config.read_lef_with_def = False
+    # Leave out the DEF's placement blockages, which the layer map does not name: streamed,
+    # they put a shape over the notch that belongs to the block beside it.
+    options.lefdef_config.produce_placement_blockages = False
     layout = pya.Layout()
     layout.read(def_file, options)
     top = layout.top_cell()
