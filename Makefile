@@ -165,12 +165,84 @@ own-checks:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, then the own checks, which read its parasitics
+# Full sign-off from a clean checkout, then the own checks, the hand-off views read back and
+# the worst paths, which all read its parasitics
+# SIGNOFF_FLAGS can add --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff-check || status=1; \
+	$(MAKE) --no-print-directory path-report || status=1; \
 	exit $$status
+
+# Hand-off constraints
+# One file for each mode and corner, from a timing session on the final layout that resolves every
+# port budget as sign-off does, and a copy without set_driving_cell that the timing views read.
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+
+handoff: $(HANDOFF_SDCS)
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl
+	@echo "layout: hand-off constraints $*"
+	PNR_SDC_MODE=$(firstword $(subst _, ,$*)) PNR_SDC_CORNER=$(lastword $(subst _, ,$*)) PNR_THREADS=$(THREADS) \
+	  PNR_OUT_DIR=$(CURDIR)/$(PNR_DIR) PNR_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+	  openroad -no_init -exit flow/handoff_sdc.tcl 2>&1 | tee $(PNR_DIR)/handoff_sdc_$*.log
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
+
+# Hand-off netlist and constraints against the final layout, clock by clock
+.PHONY: handoff-sdc-check
+handoff-sdc-check: $(HANDOFF_SDCS)
+	python3 scripts/handoff_sdc_check.py --jobs $(THREADS)
+
+OWN_CHECKS += "hand-off constraints|python3 scripts/handoff_sdc_check.py --jobs $(THREADS)"
+
+# Worst path per class for the run record: setup at SS and hold at FF, in both modes
+# It is a report, so it fails only where a class has no path or the session cannot run.
+PATH_REPORT_RUNS := SS:func FF:func SS:shift FF:shift
+
+.PHONY: path-report
+path-report:
+	@failed=0; \
+	for run in $(PATH_REPORT_RUNS); do \
+	  corner=$${run%:*}; mode=$${run#*:}; \
+	  echo "path report: $$corner $$mode"; \
+	  CORNER=$$corner MODE=$$mode LAYOUT=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -threads 2 -exit scripts/worst_paths.tcl || failed=$$((failed + 1)); \
+	done; \
+	echo "path report: $$failed of $(words $(PATH_REPORT_RUNS)) runs failed"; \
+	[ $$failed -eq 0 ]
+
+# Hand-off views read back
+# The abstract is compared with the GDS, the timing views with a timing session on the final layout
+# at the slow corner, and the netlist is linked against the kit. Every part runs, also after one has
+# failed, and the last line counts them.
+HANDOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
+HANDOFF_CHECK_DIR := $(BUILD)/own_checks/handoff
+HANDOFF_PARTS := \
+  "abstract and GDS|python3 scripts/handoff_layout.py --handoff $(HANDOFF_DIR)" \
+  "timing views|HANDOFF=$(HANDOFF_DIR) LAYOUT=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF) CORNER=SS REPORT_DIR=$(HANDOFF_CHECK_DIR) \
+    QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit scripts/handoff_block_timing.tcl \
+    && HANDOFF=$(HANDOFF_DIR) REPORT_DIR=$(HANDOFF_CHECK_DIR) sta -no_init -exit scripts/handoff_views.tcl" \
+  "netlist and kit|HANDOFF=$(HANDOFF_DIR) sta -no_init -exit scripts/handoff_netlist.tcl"
+
+.PHONY: handoff-check
+handoff-check:
+	@passed=0; failed=0; failures=""; \
+	for entry in $(HANDOFF_PARTS); do \
+	  name=$${entry%%|*}; command=$${entry#*|}; \
+	  echo "handoff check: $$name"; \
+	  if eval "$$command"; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures, $$name"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "handoff check failed:$${failures#,}"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(EQ_DIR) $(HANDOFF_DIR)

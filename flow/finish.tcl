@@ -38,20 +38,4 @@ puts "finish: $cuts obstructions of the abstract cut back to the L"
 extract_parasitics -ext_model_file $extraction_rules
 write_spef [file join $handoff_dir otu4_tx.spef]
 
-# Constraints
-# The views are written from copies without set_driving_cell, whose library is the slow
-# corner's and would give every corner's view the slow input slews.
-foreach mode {func shift} {
-  set source [file join $root constraints otu4_tx_$mode.sdc]
-  file copy -force $source [file join $handoff_dir otu4_tx_$mode.sdc]
-  set input [open $source r]
-  set output [open [file join $handoff_dir otu4_tx_${mode}_views.sdc] w]
-  while {[gets $input line] >= 0} {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-      puts $output $line
-    }
-  }
-  close $input
-  close $output
-}
-puts "finish: wrote the netlist, abstract, parasitics and constraints to $handoff_dir"
+puts "finish: wrote the netlist, abstract and parasitics to $handoff_dir"

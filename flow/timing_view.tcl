@@ -15,8 +15,7 @@ foreach lib [corner_libs $corner] {
   read_liberty $lib
 }
 read_db [stage_file final odb]
-set ::clock_tree_built 1
-read_sdc [file join $handoff_dir otu4_tx_func_views.sdc]
+read_sdc [file join $handoff_dir otu4_tx_func_[string toupper $corner]_views.sdc]
 read_spef [file join $handoff_dir otu4_tx.spef]
 
 # Write the view

@@ -72,10 +72,11 @@ if {[string match -nocase *.def $layout]} {
   link_design $design
 }
 
-# Constraints with the tree built, then parasitics
+# Parasitics, then constraints with the tree built
+# The port budgets take the clock arrivals as the file is read, so the wires come first.
 set ::clock_tree_built 1
-read_sdc $sdc
 read_spef $spef
+read_sdc $sdc
 
 # Check that every loaded net took its parasitics
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

@@ -97,6 +97,92 @@ expect scan_chain_starts_on_port_flop 1 '^  FAIL  chain 3 start u_axi_regs\.s_ax
 expect cell_count_unreadable 2 '^CELL COUNT FAIL: not counted, no COMPONENTS section' \
   python3 scripts/cell_count.py tests/cases/four_state_unknown_ready.v
 
+# Worst path report
+# The bad constraints declare axi_clk asynchronous to core_clk, so both classes between them lose every path.
+expect worst_paths_missing_spef 2 'cannot run: parasitics file tests/cases/no_such.spef not found' \
+  env LAYOUT=tests/cases/utilization_over.def SPEF=tests/cases/no_such.spef \
+  openroad -no_init -exit scripts/worst_paths.tcl
+if [ -f "$layout" ] && [ -f "$spef" ]; then
+  expect worst_paths_axi_async 1 \
+    '^WORST PATHS FAIL \(SS func\): no path in core_clk to axi_clk \(setup\), axi_clk to core_clk \(setup\)$' \
+    env LAYOUT="$layout" SPEF="$spef" SDC=tests/cases/worst_paths_axi_async.sdc MODE=func CHECKS=setup \
+    openroad -no_init -threads 2 -exit scripts/worst_paths.tcl
+else
+  echo "selftest: no routed layout ($layout) with parasitics ($spef)"
+  echo "  the bad constraints for worst_paths were not tried"
+  wrong=$((wrong + 1))
+fi
+
+# Hand-off constraints against the final layout
+# One bad file still sources the sign-off helper. The other is the SS functional hand-off file
+# with a load on a port that the netlist lacks.
+handoff=${HANDOFF_DIR:-build/handoff}
+expect handoff_sdc_missing_files 2 '^HANDOFF SDC FAIL: not checked: tests/cases/no_such_handoff/otu4_tx_func_SS\.sdc not found' \
+  python3 scripts/handoff_sdc_check.py --handoff-dir tests/cases/no_such_handoff --out "$out/handoff_sdc"
+expect handoff_sdc_sources_helper 1 '^HANDOFF SDC FAIL: 5 faults in the text, .*source /opt/signoff/sdc\.tcl' \
+  python3 scripts/handoff_sdc_check.py --handoff-dir tests/cases/no_such_handoff --modes func --corners SS \
+  --sdc func_SS=tests/cases/handoff_sdc_sources_helper.sdc --out "$out/handoff_sdc"
+if [ -f "$layout" ] && [ -f "$handoff/otu4_tx_func_SS.sdc" ]; then
+  cat "$handoff/otu4_tx_func_SS.sdc" tests/cases/handoff_sdc_unmatched_port.sdc > "$out/handoff_sdc_unmatched_port.sdc"
+  expect handoff_sdc_unmatched_port 1 "^HANDOFF SDC FAIL: 1 unmatched names .*port 'odu_start' not found" \
+    python3 scripts/handoff_sdc_check.py --handoff-dir "$handoff" --layout "$layout" --modes func --corners SS \
+    --sdc "func_SS=$out/handoff_sdc_unmatched_port.sdc" --no-signoff --out "$out/handoff_sdc"
+else
+  echo "selftest: no final layout ($layout) with hand-off constraints in $handoff"
+  echo "  the bad constraints for handoff_sdc_check were not tried"
+  wrong=$((wrong + 1))
+fi
+
+# Hand-off views read back
+# The bad abstract has pin fwd_clk[2] 0.1 um above its GDS shape, the bad SS view a clock-to-output
+# arc at odu_ready 10 % slow, and the bad netlist a cell that the kit lacks and an undefined module.
+views_handoff=${HANDOFF_DIR:-build/handoff}
+expect handoff_layout_missing_gds 2 '^HANDOFF LAYOUT FAIL: not compared' \
+  python3 scripts/handoff_layout.py --handoff "$views_handoff" --gds tests/cases/no_such.gds
+expect handoff_block_missing_spef 2 'cannot run: parasitics file tests/cases/no_such.spef not found' \
+  env LAYOUT=tests/cases/utilization_over.def SPEF=tests/cases/no_such.spef HANDOFF="$views_handoff" \
+  openroad -no_init -exit scripts/handoff_block_timing.tcl
+expect handoff_views_missing_figures 2 '^HANDOFF VIEWS FAIL: not compared' \
+  env HANDOFF="$views_handoff" BLOCK_TIMING=tests/cases/no_such.tsv sta -no_init -exit scripts/handoff_views.tcl
+expect handoff_netlist_unknown_cell 1 '^HANDOFF NETLIST FAIL: 2 instances of cells or modules that are not defined' \
+  env NETLIST=tests/cases/handoff_netlist_unknown_cell.v sta -no_init -exit scripts/handoff_netlist.tcl
+expect handoff_netlist_missing 2 '^HANDOFF NETLIST FAIL: not linked' \
+  env NETLIST=tests/cases/no_such_netlist.v sta -no_init -exit scripts/handoff_netlist.tcl
+if [ -f "$views_handoff/otu4_tx.lef" ] && [ -f "$views_handoff/otu4_tx.gds" ]; then
+  awk -f tests/cases/handoff_pin_moved.awk "$views_handoff/otu4_tx.lef" > "$out/handoff_pin_moved.lef"
+  expect handoff_pin_moved 1 '^  MISMATCH pin fwd_clk\[2\] on M4 .* the LEF shape offset by \(0\.000, 0\.100\) um$' \
+    python3 scripts/handoff_layout.py --lef "$out/handoff_pin_moved.lef" --gds "$views_handoff/otu4_tx.gds"
+else
+  echo "selftest: no abstract and GDS in $views_handoff"
+  echo "  the bad abstract for handoff_layout was not tried"
+  wrong=$((wrong + 1))
+fi
+if [ -f "$layout" ] && [ -f "$spef" ] && [ -f "$views_handoff/otu4_tx_SS.lib" ]; then
+  # Reuse port figures of this layout and these parasitics that are newer than both, or measure them
+  figures=""
+  for candidate in build/own_checks/handoff/handoff_ports_SS.tsv "$out/handoff_ports_SS.tsv"; do
+    if [ -s "$candidate" ] && [ "$candidate" -nt "$layout" ] && [ "$candidate" -nt "$spef" ] &&
+       head -n 1 "$candidate" | awk -F '\t' -v layout="$layout" -v spef="$spef" \
+         '$2 == layout && $3 == spef { found = 1 } END { exit !found }'; then
+      figures=$candidate
+    fi
+  done
+  if [ -z "$figures" ]; then
+    figures=$out/handoff_ports_SS.tsv
+    echo "selftest: port timing of $layout for the bad view"
+    env HANDOFF="$views_handoff" LAYOUT="$layout" SPEF="$spef" OUTPUT="$figures" \
+      openroad -no_init -threads 2 -exit scripts/handoff_block_timing.tcl > "$out/handoff_block_timing.log" 2>&1
+  fi
+  awk -f tests/cases/handoff_arc_slow.awk "$views_handoff/otu4_tx_SS.lib" > "$out/handoff_arc_slow.lib"
+  expect handoff_arc_slow 1 '^  MISMATCH odu_ready max delay from core_clk rise, output (rise|fall): view [0-9.]+ ps, block [0-9.]+ ps, off by \+[0-9.]+ ps' \
+    env HANDOFF="$views_handoff" VIEW_SS="$out/handoff_arc_slow.lib" BLOCK_TIMING="$figures" SHOW_MISMATCHES=100000 \
+    sta -no_init -exit scripts/handoff_views.tcl
+else
+  echo "selftest: no routed layout ($layout) with parasitics ($spef) and an SS view in $views_handoff"
+  echo "  the bad timing view for handoff_views was not tried"
+  wrong=$((wrong + 1))
+fi
+
 # Verdict
 if [ "$wrong" -eq 0 ]; then
   echo "OWN CHECKS SELFTEST PASS: $cases bad inputs, each failed as it should"
