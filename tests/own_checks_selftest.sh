@@ -183,6 +183,11 @@ else
   wrong=$((wrong + 1))
 fi
 
+# DRC window count
+# The bad run's report has the drc check but no note of the windows that it drew.
+expect drc_windows_without_note 2 '^DRC WINDOWS FAIL: .* gives no window count' \
+  python3 scripts/drc_windows.py tests/cases/drc_run_without_window_note
+
 # Verdict
 if [ "$wrong" -eq 0 ]; then
   echo "OWN CHECKS SELFTEST PASS: $cases bad inputs, each failed as it should"
