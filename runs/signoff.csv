@@ -1,15 +1,15 @@
 name,figure,value
 otu4_tx,bench_line_mbps,111810
-otu4_tx,cell_area_um2,9794.95
+otu4_tx,cell_area_um2,10325.1
 otu4_tx,core_area_um2,54419.6
 otu4_tx,die_area_um2,56453.8
 otu4_tx,excepted_endpoints,436
 otu4_tx,exceptions,12
-otu4_tx,hold_slack_ns,0.008567
+otu4_tx,hold_slack_ns,0.014532
 otu4_tx,max_delays_ns,1
 otu4_tx,period_ns,1
-otu4_tx,power_mw,106.028
-otu4_tx,setup_slack_ns,0.140482
+otu4_tx,power_mw,106.445
+otu4_tx,setup_slack_ns,0.150462
 otu4_tx,synth_cells,45513
-otu4_tx,timed_endpoints,68504
-otu4_tx,wire_length_um,551743
+otu4_tx,timed_endpoints,68506
+otu4_tx,wire_length_um,564775
