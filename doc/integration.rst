@@ -1,0 +1,472 @@
+==================================
+OTU4 transmit framer integration
+==================================
+
+``otu4_tx`` is one 100G port slice of the transport framer chip, and the chip carries twelve
+copies. Each copy is a flat hard block in ASAP7 with an L-shaped outline cut from a 237.6 x
+237.6 um bounding box. The top-right quarter of that box, the notch, belongs to the SerDes quad's
+TX clocking and test block, which receives the four lanes. You supply core_clk, ser_clk and, for
+test, scan_clk, three asynchronous resets and one supply pair, and you connect the ODU4 mapper,
+an AXI4-Lite master and the PHY. The ports and registers are specified in the interface
+document, the outline and pins in the floorplan document, and the PHY's view in the PHY
+black-box view document.
+
+Hand-off views
+==============
+
+``make handoff`` builds the layout and writes every view into ``build/handoff/``. Each view is
+produced from the final database, which is the routed layout after the ECO stage, so the views
+describe the same layout as the sign-off. ``make signoff`` then reads them back:
+
+* ``make handoff-check`` holds the abstract to the GDS (size, L outline, and every pin's layer,
+  position and label), loads the SS, TT and FF timing views, holds the SS view's port timing
+  (input setup and hold, clock to output) to the routed block's own timing within 5% of the delays
+  that each figure is built from, and links the netlist against the kit's cells and the SRAM views.
+* The hand-off constraints check times the hand-off netlist with the hand-off constraints and
+  parasitics in a fresh timer session, and holds every clock's worst setup and hold slack in each
+  mode to the final layout's own session within 1 ps.
+
+The timing views carry no on-chip variation on their delays, while their setup and hold checks
+include it, so apply your own derates at the chip level. In a plain OpenSTA session with the
+kit's Liberty and the hand-off netlist, the hold check at the scan input of
+``u_lane_bank3.gen_slice[4].slice_bits[107]`` reported no path, while the sign-off times it. The
+cause was not found, so make sure that your timer reports the scan inputs' hold checks.
+
+.. list-table:: Views in build/handoff/
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - file
+     - how it is produced
+     - what it is good for
+   * - ``otu4_tx.gds``
+     - The final DEF merged with the kit's cell layouts by KLayout (``flow/gds_merge.py``), also
+       kept as ``build/pnr/final.gds``.
+     - The chip's GDS. The two SRAM cells are empty, because the kit has no layout for them.
+   * - ``otu4_tx.lef``
+     - Abstract of the final database. Every layer, Pad included, is obstructed over the L, and
+       the obstructions are cut back to the L so that the notch stays free.
+     - Chip floorplan and routing. The chip reaches the block only at its pins.
+   * - ``otu4_tx.v``
+     - Netlist of the final database without fill and tap cells, scan chains stitched, clock
+       tree and hold buffers included.
+     - Chip-level timing with the SPEF, gate-level simulation, chip LVS.
+   * - ``otu4_tx.spef``
+     - The router's extraction of the final database with the kit's rules, one file for all
+       corners.
+     - Flat chip-level timing with the netlist.
+   * - ``otu4_tx_SS.lib``, ``otu4_tx_FF.lib``, ``otu4_tx_TT.lib``
+     - One timing session per corner on the final database, with the SPEF and the functional
+       constraints (``flow/timing_view.tcl``).
+     - Chip-level timing with the block as a cell. The views hold the functional mode only.
+   * - ``otu4_tx_func_SS.sdc`` and the other five files for func and shift at SS, FF and TT
+     - Written by the timer from the final layout and its parasitics, one file for each mode and
+       corner, in ps and fF (``flow/handoff_sdc.tcl``). The port budgets are resolved as at
+       sign-off, each against a register clock pin near the mean clock arrival at that corner.
+       They source no other file.
+     - The block's constraints for a flat chip-level timing run, and the port budgets in full.
+   * - ``otu4_tx_func_SS_views.sdc`` and the other five
+     - The same constraints without ``set_driving_cell``.
+     - Input to the timing views, whose input slews must not come from the slow corner's library.
+   * - ``phy_tx_lanes.lef``, ``.lib``, ``.sv``
+     - Generated from the final DEF by ``scripts/phy_views.py``. Copies are kept in ``views/``.
+     - The PHY's black-box view: outline, lane pins, setup and hold arcs and a checking model.
+
+The lane pin timing document gives each lane's pin spread and PHY margins at SS and FF, for the
+PHY owner. ``make own-checks`` writes it from the final layout.
+
+Figures of the delivered layout
+===============================
+
+Every figure that this guide gives from a layout is in this table, with the run it comes from.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, hold at FF as well, on the parasitics that the
+sign-off extracts. The figures that involve the SRAMs are estimates, as described under `What
+rests on the typical-only SRAM views`_.
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 46 34 10 10
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - core_clk insertion delay, pin to latest sink (SS, late; FF)
+     - 312.8 ps; 207.9 ps
+     - 350 ps
+     - R07
+   * - axi_clk insertion delay, core_clk pin to latest sink (SS, late; FF)
+     - 308.9 ps; 184.8 ps
+     - 420 ps
+     - R07
+   * - ser_clk insertion delay, pin to latest sink (SS, late; FF)
+     - 212.3 ps; 142.1 ps
+     - 350 ps
+     - R07
+   * - scan_clk mean arrival at the registers in shift (SS; FF)
+     - 333.6 ps; 197.0 ps
+     -
+     - R07
+   * - skew of core_clk, axi_clk, ser_clk (SS)
+     - 40.2, 11.3, 18.2 ps
+     - 80 ps
+     - R07
+   * - axi_clk leaves against core_clk leaves, mean (SS)
+     - 12.3 ps later
+     - 40 ps
+     - R07
+   * - fwd_clk rising edge at its pin after the ser_clk edge at the pin, midway between early and late
+     - 343.3 to 353.1 ps (SS), 197.4 to 208.5 ps (FF)
+     -
+     - R07
+   * - per-lane spread of 40 data bits and fwd_clk, worst lane (SS; FF)
+     - 27.6 ps; 13.8 ps
+     - 60 ps
+     - R07
+   * - lane-to-lane fwd_clk spread (SS; FF)
+     - 9.8 ps; 11.1 ps
+     - 200 ps
+     - R07
+   * - PHY setup and hold margin at the pins, worst lane (SS)
+     - 335.8 and 403.7 ps
+     - 0 ps
+     - R07
+   * - setup slack, func and shift (SS)
+     - +150.5 ps, +659.3 ps
+     - 0 ps
+     - R07
+   * - hold slack, worst mode and corner (FF, both modes)
+     - +14.5 ps
+     - 0 ps
+     - R07
+   * - power at the typical corner, sustained workload
+     - 106.4 mW, of which the SRAMs are 80.4 mW: 28.4 mW from their typical views and the specification's assumed 52 mW
+     -
+     - R07
+   * - static IR drop, worst rail (VSS)
+     - 0.71% (4.95 mV)
+     - 3%
+     - R07
+   * - supply pin shapes per net
+     - 22 on M8, 22 on M9
+     -
+     - R07
+   * - scan chains
+     - 8 chains of 1,972 to 1,973 flops, 3 lockup latches
+     -
+     - R07
+   * - cells as placed (scan flops included, taps excluded)
+     - 50,305
+     -
+     - R07
+   * - standard-cell area, utilization over the L (routed)
+     - 10,325 um2, 60.4%
+     -
+     - R07
+
+The insertion delays and skews come from ``scripts/clock_report.tcl``, the lane figures from
+``scripts/lane_table.tcl``, the slacks, scan_clk arrival, power and IR drop from the sign-off, the
+cell count from ``scripts/cell_count.py``, and the scan figures from ``build/pnr/scan_chains.csv``.
+
+Placing the block
+=================
+
+The block's origin is the lower-left corner of its bounding box, and the L covers 42,340 um2.
+Pins stand on three edges only:
+
+.. list-table:: Pin edges
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - edge
+     - layer
+     - ports
+   * - left
+     - M4
+     - ODU4 input from the mapper
+   * - bottom
+     - M5
+     - AXI4-Lite, ``core_clk``, ``core_rst_n``, ``axi_rst_n``, ``axi_phase``, scan and test
+   * - notch edge, x = 118.8 um
+     - M4
+     - the four lanes, ``ser_clk`` and ``ser_rst_n``
+
+The floorplan document gives the pin order, and the abstract gives every pin's position.
+Signals route on M1 to M7 inside the block, and M8 and M9 carry its power. The abstract
+obstructs every layer over the L, so no chip wire may cross the block.
+
+The notch and the PHY
+---------------------
+
+The notch is the square x > 118.8 um and y > 118.8 um of the bounding box. The block has no cell
+and no metal in it, and the lane pins end flush with the notch edge on M4. Its cells stay 2.16 um
+inside every edge, the notch edges included, and its power straps stop 1 um short of them. Inside
+the block's own database the notch carries a placement blockage and an obstruction on M1 to M9 that
+stands 0.1 um off the notch edges, clear of the lane pins. The abstract leaves the notch free on
+every layer.
+
+The notch holds the SerDes quad's TX clocking and test block. Its lane receiver is delivered as
+the black box ``otl4_phy_tx``, whose macro is the size of the notch. Place it with its lower-left
+corner at the notch corner, (118.8, 118.8) in the block's coordinates. Its left edge then abuts
+the notch edge, and each PHY pin stands on the same M4 track as the block pin that drives it, so
+every lane net is a straight M4 wire across the edge. ``ser_clk`` and ``ser_rst_n`` enter the
+block on the same edge, between lanes 1 and 2, from the SerDes TX clocking, and are not part of
+the PHY view.
+
+Power
+=====
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are the straps on
+its top two layers, M8 (horizontal) and M9 (vertical). They are 1.6 um wide at a pitch of
+10.8 um for each net, with VDD and VSS alternating. The straps cover the L and stop short of its edges and
+of the notch. Inside, M7, M6 and M5 straps carry the current down to the M1 and M2 rails of the
+standard-cell rows, and M5 straps over each SRAM drop onto its M4 supply pins.
+
+Static IR drop is held to 3% of the supply on each rail, measured from the block's pins with
+every M9 pin shape held at the ideal supply. That 3% is the block's own share of the chip's
+budget, so the chip must keep the drop from its bumps to the block's pins within its own share,
+and it must feed every M9 strap. Where your grid drops onto the block from the Pad layer, note
+that the abstract obstructs Pad over the whole L.
+
+The power and IR figures are in the figures table. They use the sustained workload's activity on
+the final netlist. The SRAMs' power is not computed from their views. It is the specification's
+assumption of 6 mW for each 256x128 macro and 5 mW for each 64x256 macro, 52 mW for the ten,
+which the sign-off adds to the logic's power. Both the power and the IR drop are therefore
+estimates.
+
+Clocks
+======
+
+.. list-table:: Clocks you supply
+   :header-rows: 1
+   :widths: 14 18 16 52
+
+   * - clock
+     - frequency
+     - pin
+     - source and use
+   * - ``core_clk``
+     - 1.0 GHz
+     - bottom edge
+     - the chip PLL. Clocks the data path, all ten SRAMs and, divided by 2, the AXI slave.
+   * - ``ser_clk``
+     - 698.8 MHz (1.431 ns)
+     - notch edge
+     - the SerDes TX PLL, asynchronous to core_clk. Clocks the lane transmitters.
+   * - ``scan_clk``
+     - 100 MHz
+     - bottom edge
+     - the tester, in scan shift only. Unused in functional mode.
+
+The lane window assumes a 50% duty cycle of ser_clk. A duty-cycle error moves the fwd_clk edge
+against the data and comes off the PHY margins. The block's constraints allow 30 ps of
+setup uncertainty on core_clk, 40 ps on ser_clk and 60 ps on axi_clk, and 8 ps of hold
+uncertainty. Jitter beyond that is the chip's to budget.
+
+The block builds its own clock trees, and the insertion delays from each clock pin to the
+registers are in the figures table. Every port budget counts from the clock as it arrives at the
+block's registers, not at its pin. If your tree delivers the edge to your register that talks to
+the block at the same time as the block's tree delivers it to the block's registers, the budgets
+below apply unchanged. In practice you balance your tree against the block's core_clk insertion
+delay.
+
+axi_clk and axi_phase
+---------------------
+
+axi_clk exists only inside the block. It is core_clk divided by 2 in a register that is clocked
+from the core_clk root, and its leaves end within 40 ps of the core_clk leaves. The AXI4-Lite
+ports are timed against axi_clk. The block drives ``axi_phase`` high in each core_clk cycle that
+ends on an axi_clk rising edge, so your AXI master, which runs on core_clk, drives and samples
+the AXI ports only on the core_clk edges that end such a cycle. ``axi_phase`` is itself timed on
+core_clk. After an AXI reset the divider restarts, and ``axi_phase`` is first high again in the
+cycle before the fourth core_clk edge after ``axi_rst_n`` rises.
+
+Forwarded clocks
+----------------
+
+Each lane's ``fwd_clk[n]`` is ser_clk inverted, through a delay cell matched to the output flops
+and the same port buffer as the data, so its rising edge falls in the middle of each 1.431 ns
+bit. The PHY needs 300 ps setup and 250 ps hold against that edge at its pins. The block keeps
+each lane's 40 data bits and ``fwd_clk`` within 60 ps of each other at the pins, and the four
+``fwd_clk`` pins within 200 ps of each other.
+
+Resets
+======
+
+``core_rst_n``, ``axi_rst_n`` and ``ser_rst_n`` are active low and asynchronous. Each enters its
+own synchronizers inside the block, which assert at once and release on the second clock edge,
+so you need not synchronize them. ``axi_rst_n`` also resets your AXI master.
+
+Every reset must stay low for at least 16 ns while core_clk and ser_clk run. The resets may come
+in any order and may overlap, and each part of the block stays in reset until the last reset that
+applies to it is released. At power-up, start both clocks, hold all three resets low for at
+least 16 ns and release them in any order.
+
+.. list-table:: First transfer after each reset
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset
+     - first transfer
+   * - ``core_rst_n``
+     - ``odu_ready`` rises after the third core_clk edge, so the first block can be taken on the
+       fourth. The block then waits for ``odu_sof``, and the lanes restart with frame 0 once the
+       lane banks and FIFOs have filled.
+   * - ``axi_rst_n``
+     - The first AXI address or data can be taken on the fourth axi_clk edge after the divider
+       restarts, which is the tenth core_clk edge after ``axi_rst_n`` rises.
+   * - ``ser_rst_n``
+     - The lanes restart together with the first frame started after the release.
+
+The ports during and after each reset, edge by edge, are in the interface document. Inside the
+block each reset input reaches its synchronizers within 1.0 ns, with no hold requirement, in both
+modes.
+
+Port budgets
+============
+
+The budgets below are the block's constraints at its pins, and your logic on the far side of a
+pin must fit in them. An input delay is the time that your path from its register to the pin may
+take, and an output delay is the time that your path from the pin to its register needs, setup
+included. A minimum of 0 ps means that a pin may change at the clock edge but not before it.
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every port with a 10 fF load, so
+drive each input at least as strongly and keep each output's load within 10 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 38 14 16 16 16
+
+   * - ports
+     - clock
+     - input delay, max and min
+     - output delay, max and min
+     - source
+   * - ``odu_data``, ``odu_valid``, ``odu_sof``
+     - core_clk
+     - 450, 0 ps
+     -
+     - specification
+   * - ``odu_ready``
+     - core_clk
+     -
+     - 500, 0 ps
+     - specification
+   * - ``axi_phase``
+     - core_clk
+     -
+     - 500, 0 ps
+     - design, as ``odu_ready``
+   * - ``s_axi_*`` inputs
+     - axi_clk
+     - 1,000, 0 ps
+     -
+     - specification
+   * - ``s_axi_*`` outputs
+     - axi_clk
+     -
+     - 900, 0 ps
+     - specification
+   * - ``laneN_data``
+     - fwd_clkN
+     -
+     - 300, -250 ps
+     - PHY setup and hold
+   * - ``scan_in``
+     - core_clk
+     - 450, 0 ps
+     -
+     - design, as the ODU4 input
+   * - ``scan_out``
+     - core_clk
+     -
+     - 500, 0 ps
+     - design, as ``odu_ready``
+   * - ``core_rst_n``, ``axi_rst_n``, ``ser_rst_n``
+     - none
+     - 1.0 ns to the synchronizers
+     -
+     - design
+
+In shift mode every data port, scan and functional, is timed on scan_clk with 2.0 ns input and
+output delays (minimum 0 ps) of the 10 ns period, so that a tester can drive and strobe all of
+them. The scan ports keep their functional budgets as well, because the chains begin and end at
+them like any other core_clk path. The hand-off constraints hold these budgets as the timer read
+them on the final layout, each against the block register that stands nearest the mean clock
+arrival.
+
+Scan
+====
+
+The block has eight scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the bottom edge,
+and two test inputs.
+
+.. list-table:: Test inputs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - input
+     - use
+   * - ``test_mode``
+     - 1 switches the clock root of every domain (core, AXI and ser) to scan_clk through a clock
+       multiplexer. Hold it at 0 in functional mode. It is static in both modes.
+   * - ``scan_en``
+     - 1 selects each scan flop's scan input and opens every clock gate. Hold it at 0 in
+       functional mode.
+
+To shift, hold ``test_mode`` and ``scan_en`` at 1 and clock scan_clk. The chains are stitched by
+location after the first global placement. They are cut from one path that runs through the AXI,
+core and ser domains in that order, so only a chain that spans a domain boundary changes domain,
+and a DLLx1 lockup latch stands at each change. The last chain, which would end in the ser domain,
+ends on the nearest core flop behind one more latch, so that every ``scan_out`` is launched on
+core_clk. The latch is open while the launching clock is low,
+so the next domain takes the bit half a cycle later, which covers the skew between the three trees
+that scan_clk drives. No chain starts or ends on a flop that drives an output port, and every chain
+ends on an AXI or core flop that is not the first stage of a synchronizer. The axi_clk divider, the
+reset synchronizers and the ready and valid flops that the resets clear asynchronously are not
+scanned.
+
+The kit's scan flops have only an inverted output, and each link runs from one flop's QN to the
+next flop's SI, so a chain inverts at every flop. Take each chain's polarity and order from the
+netlist. ``build/pnr/scan_chains.csv`` lists every chain member with its position and clock
+domain. The chain lengths and the number of lockup latches are in the figures table.
+
+The constraints time shift only. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0,
+runs every domain on scan_clk through paths that no mode of the block times.
+
+What rests on the typical-only SRAM views
+=========================================
+
+The kit gives the two SRAMs, ``fakeram_256x128`` and ``fakeram7_64x256``, as abstract views with
+one typical Liberty view each, and no layout. The block uses the same view at every corner,
+with its delays derated by 10% (0.90 early, 1.10 late). These results rest on them and are
+estimates:
+
+* every timing path into and out of an SRAM, including the read data at 218 ps clock-to-Q plus
+  the derate, and the hold buffers at the SRAM inputs,
+* the SS, FF and TT Liberty views wherever a path passes an SRAM,
+* the SRAM power, which is the specification's assumption rather than a figure of the views, and
+  with it the power total and the IR drop,
+* the GDS, DRC and LVS, which see each SRAM only as an empty cell.
+
+The behavioural model of ``fakeram7_64x256``, which the kit does not ship, is written by the
+project. Real memories in their place need their own timing, power and IR analysis.
+
+Open items
+==========
+
+* Timing through the SRAMs and their power are estimates, as above.
+* The sign-off DRC checks a sample of the die's 576 windows of 9.9 um in each run. Run R07 and
+  five further seeds together drew 243 of them, 235 of the L's 432, all clean
+  (``runs/07_release.rst``). The other windows were not checked. The notch's 144 windows hold no
+  layout.
+* IR drop is fed over the block's own M9 pins with ideal supplies. The chip's bump plan is not
+  known here.
+* The FEC is computed after the lane marker is inserted. This order has not been checked against
+  ITU-T G.709, Annex C (design specification, FEC).
+* Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because
+  the design has 15,800 flops.
+* Scan capture is not constrained: no mode times a capture cycle with ``test_mode`` at 1 and
+  ``scan_en`` at 0.
+* The abstract obstructs the Pad layer over the whole L.
+* Of the RTL mutants that the testbench does not catch, two are equivalent and two change
+  nothing that a port can show.
