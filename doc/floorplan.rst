@@ -80,7 +80,9 @@ at half the side is on the same grids. Placement and its repair grow the standar
 
 Cells as placed are counted after global placement and its repair, scan flops included, without
 tap, fill, clock tree and hold buffers. Hold repair is counted separately, because it can add
-several buffers at each SRAM input and on short scan paths.
+several buffers at each SRAM input and on short scan paths. ``scripts/cell_count.py``, which
+``make place`` runs, counts 50,305 cells as placed at the frozen outline (run R07), and the
+final layout of that run holds 13,014 hold buffers and 891 clock tree cells besides.
 
 Regions
 =======

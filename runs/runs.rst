@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something, with its stage reached and main figures. Slack is in ps at the
 worst scene of the slow corner (setup) and of either corner (hold); area is the standard-cell area
-as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
-``05_first_signoff.rst`` (R05) and ``06_signoff.rst`` (R06).
+as placed in um2. Cells as placed are counted after global placement and its repair, scan flops
+included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
+Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
+``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06) and ``07_release.rst`` (R07).
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,7 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - overflow
      - DRC
      - area
+     - cells as placed
    * - R01 (depth 16, 250 um)
      - ``c02a009``
      - placement
@@ -27,6 +30,7 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - not run
      - not run
      - 9,855
+     - 53,435 (trial outline, earlier count)
    * - R02 (depth 10, 250 um)
      - ``c02a009``
      - placement
@@ -36,6 +40,7 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - not run
      - not run
      - 9,350
+     - 51,329 (trial outline, earlier count)
    * - R03 (depth 8, 250 um)
      - ``c02a009``
      - placement
@@ -45,6 +50,7 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - not run
      - not run
      - 9,079
+     - 49,015 (trial outline, earlier count)
    * - R04 (depth 16, 250 um)
      - ``4f0ff35``
      - GDS, sign-off timing and routing groups
@@ -54,6 +60,7 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - 0
      - 0 router violations
      - not recorded
+     - not counted
    * - R05 (depth 8, 237.6 um)
      - ``5cc3b41``
      - full sign-off, own checks
@@ -63,6 +70,7 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - 0
      - 0
      - 9,894
+     - not counted
    * - R06 (depth 8, 237.6 um)
      - ``f2dd52b``
      - full sign-off (PASS), own checks
@@ -72,3 +80,14 @@ as placed in um2. Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_r
      - 0
      - 0
      - 9,795
+     - not counted
+   * - R07 (depth 8, 237.6 um)
+     - ``e41568d``
+     - full sign-off with ``--release`` (PASS), own checks, hand-off checks
+     - +150.5
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 10,325
+     - 50,305
