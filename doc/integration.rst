@@ -468,5 +468,8 @@ Open items
 * Scan capture is not constrained: no mode times a capture cycle with ``test_mode`` at 1 and
   ``scan_en`` at 0.
 * The abstract obstructs the Pad layer over the whole L.
+* The timing views agree with the block within 5% of the delays that each figure is built from.
+  142 of the 801 input setup and hold figures differ from the block's by more than 5% of their own
+  value, by at most 12 ps, so time the block flat where those ports are tight.
 * Of the RTL mutants that the testbench does not catch, two are equivalent and two change
   nothing that a port can show.
