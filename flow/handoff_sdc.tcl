@@ -16,8 +16,8 @@ set scene ${mode}_[string toupper $corner]
 
 # Read the final layout at this corner alone, parasitics first
 # Sign-off resolves each port budget in one session for each mode and corner, in this order
-# and with the same helper, and the register nearest the mean clock arrival differs between
-# corners. The router's own copy of the helper picks other registers, which moved a worst
+# and with the same budget procedures, and the register nearest the mean clock arrival differs between
+# corners. The router's own copy of those procedures picks other registers, which moved a worst
 # slack by 0.85 ps, so this session runs in openroad on the final DEF.
 set_thread_count $backend_threads
 read_physical_views
@@ -55,10 +55,10 @@ while {[gets $input line] >= 0} {
 close $input
 file delete $written
 
-# Stop on anything that still needs the sign-off helper
+# Stop on anything that still needs the sign-off installation's procedures
 foreach command $commands {
   if {[regexp {^source\s} $command] || [regexp {at_mean_arrival|mean_clock_arrival|clock_arrival|clock_tree_built} $command]} {
-    error "hand-off constraints: the written $scene constraints still use the sign-off helper: $command"
+    error "hand-off constraints: the written $scene constraints still use the sign-off installation's procedures: $command"
   }
 }
 

@@ -114,14 +114,14 @@ else
 fi
 
 # Hand-off constraints against the final layout
-# One bad file still sources the sign-off helper. The other is the SS functional hand-off file
+# One bad file still sources the sign-off installation's budget procedures. The other is the SS functional hand-off file
 # with a load on a port that the netlist lacks.
 handoff=${HANDOFF_DIR:-build/handoff}
 expect handoff_sdc_missing_files 2 '^HANDOFF SDC FAIL: not checked: tests/cases/no_such_handoff/otu4_tx_func_SS\.sdc not found' \
   python3 scripts/handoff_sdc_check.py --handoff-dir tests/cases/no_such_handoff --out "$out/handoff_sdc"
-expect handoff_sdc_sources_helper 1 '^HANDOFF SDC FAIL: 5 faults in the text, .*source /opt/signoff/sdc\.tcl' \
+expect handoff_sdc_sources_budget_procs 1 '^HANDOFF SDC FAIL: 5 faults in the text, .*source /opt/signoff/sdc\.tcl' \
   python3 scripts/handoff_sdc_check.py --handoff-dir tests/cases/no_such_handoff --modes func --corners SS \
-  --sdc func_SS=tests/cases/handoff_sdc_sources_helper.sdc --out "$out/handoff_sdc"
+  --sdc func_SS=tests/cases/handoff_sdc_sources_budget_procs.sdc --out "$out/handoff_sdc"
 if [ -f "$layout" ] && [ -f "$handoff/otu4_tx_func_SS.sdc" ]; then
   cat "$handoff/otu4_tx_func_SS.sdc" tests/cases/handoff_sdc_unmatched_port.sdc > "$out/handoff_sdc_unmatched_port.sdc"
   expect handoff_sdc_unmatched_port 1 "^HANDOFF SDC FAIL: 1 unmatched names .*port 'odu_start' not found" \

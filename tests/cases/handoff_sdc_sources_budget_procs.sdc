@@ -1,4 +1,4 @@
-# Functional constraints that still take the port budget from the sign-off helper
+# Functional constraints that still take the port budget from the sign-off installation's budget procedures
 set_units -time ps -capacitance fF
 create_clock -name core_clk -period 1000 [get_ports {core_clk}]
 set_propagated_clock [get_clocks {core_clk}]
