@@ -456,7 +456,7 @@ Open items
 
 * Timing through the SRAMs and their power are estimates, as above.
 * The sign-off DRC checks a sample of the die's 576 windows of 9.9 um in each run. Run R07 and
-  five further seeds together drew 243 of them, 235 of the L's 432, all clean
+  seven further seeds together drew 254 of them, 245 of the L's 432, all clean
   (``runs/07_release.rst``). The other windows were not checked. The notch's 144 windows hold no
   layout.
 * IR drop is fed over the block's own M9 pins with ideal supplies. The chip's bump plan is not

@@ -194,7 +194,7 @@ DRC windows
 -----------
 
 The sign-off DRC runs the kit's deck on a sample of the die's 576 windows of 9.9 um, a fifth
-of them, and ``--seed`` draws another sample. Seeds 1 to 5 ran on the same layout (final DEF
+of them, and ``--seed`` draws another sample. Seeds 1 to 7 ran on the same layout (final DEF
 ``94048b39...``) with ``--only drc --seed N``, each with its own ``--out``. ``python3
 scripts/drc_windows.py`` locates each run's windows from the window layouts that the run leaves
 and counts them together:
@@ -231,22 +231,30 @@ and counts them together:
      - 6
      - pass, 0 markers judged
 
-Seeds 6 to 9 were started on the same layout with two cores each; seeds 8 and 9 were stopped
-after a dozen windows to leave the cores to the release run, and seeds 6 and 7 had not finished
-when this record was written. None of them is counted.
+   * - seed 6
+     - 116 (115 told apart)
+     - 5
+     - pass, 0 markers judged
+   * - seed 7
+     - 116
+     - 6
+     - pass, 0 markers judged
+
+Seeds 8 and 9 were started too and stopped after about a dozen windows each, to leave the cores
+to the release run. They are not counted.
 
 ::
 
-    drc windows: 243 of 576 windows drawn (42.2%); 235 of the L's 432 (54.4%), 8 of the notch's 144, which hold no layout
+    drc windows: 254 of 576 windows drawn (44.1%); 245 of the L's 432 (56.7%), 9 of the notch's 144, which hold no layout
 
 A few window layouts over an SRAM hold only a tap or two at their edge and cannot be told apart
 from a neighbour's, so they count once and the total is a lower bound.
 
 Every run passed with no marker outside the rules that stock blocks break. The draws repeat many
-windows, so each further seed added fewer new ones (51 for seed 2, 32 for seed 3), and a seed took
+windows, so each further seed added fewer new ones (from 52 for seed 1 to 5 and 6 for seeds 6 and 7), and a seed took
 about 50 minutes on three cores. The notch's 144 windows hold no layout and were drawn only where
 the cells of the L reach into their margin. The target of 90% of the 576 windows was therefore
-not reached. The runs together drew 42% of the windows and 54% of those of the L, all
+not reached. The runs together drew 44% of the windows and 57% of those of the L, all
 clean, and the windows that no run drew were not checked. That item stays open.
 
 Worst paths

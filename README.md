@@ -66,8 +66,8 @@ Open or estimated, as `runs/07_release.rst` records:
 
 - Timing through the SRAMs and their power rest on the kit's typical-only abstract views, derated
   by 10%, and on the specification's assumed 6 and 5 mW per macro, so those figures are estimates.
-- The sign-off DRC draws a fifth of the die's 576 windows a run. R07 and five further seeds
-  together drew 243 of them (235 of the L's 432), all clean. That is short of 90%, because the
+- The sign-off DRC draws a fifth of the die's 576 windows a run. R07 and seven further seeds
+  together drew 254 of them (245 of the L's 432), all clean. That is short of 90%, because the
   draws repeat windows and the notch's 144 windows hold no layout, and the other windows were not
   checked.
 - The timing views agree with the block within 5% of the delays that each figure is built from.
