@@ -10,6 +10,10 @@ D1 to D11 are from the first review, R1 to R4 from the second, and L1 to L5 were
 by the testbench, the four-state simulation and the first layouts. The testbench runs are named by
 their ``test=`` argument.
 
+The plan for functional ECO 1 (release 1.1, FEC parity over OA2 in FAS byte 5) was reviewed once,
+by reading it against the requirements, the plan and the specification of release 1.0. That review
+showed three faults, E1 to E3, and the ECO plan was fixed as the table gives.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 7 33 22
@@ -191,3 +195,33 @@ their ``test=`` argument.
        more lockup latch. The crossing is no longer listed, and a lane bit no longer carries a
        scan wire across the block.
      - The floorplan check (chain ends) and the sign-off crossing check.
+   * - E1
+     - With ``CONTROL.FEC_EN`` at 0 the parity bytes are sent as ``00``. Codeword 0 of an ODU-AIS
+       row has all-FF information bytes, so it carries sixteen symbol errors against the eight
+       that RS(255,239) corrects. A far-end check that decodes every frame fails in both releases.
+     - medium
+     - The far-end check decodes only frames sent with FEC_EN at 1. In frames with FEC_EN at 0 it
+       checks that every parity byte is ``00`` after descrambling and that byte 5 carries the LLM.
+     - The ECO's bench run with FEC_EN at 1 and at 0.
+   * - E2
+     - Every free site of release 1.0's final layout holds a filler cell, so the 12 to 15 sites
+       that the ECO needs exist only once fill is removed. The frozen placement check, which allows
+       no start cell to be moved or removed, then fails, and the refill raises the count of cells
+       added.
+     - medium
+     - Fill is removed only in a window around the new cells, and the window is filled again. The
+       frozen table excepts the window's filler cells by name, with the reason. The goals hold cells
+       moved at 0 and bound cells added and removed by the window's fill plus the ECO's cells.
+     - The frozen check and the goals of the ECO's sign-off configuration.
+   * - E3
+     - The plan's overhead row said that the specification confirmed the pre-FEC order of the LLM,
+       the specification said that the order was never checked, and the ECO took the opposite
+       order. If ITU-T G.709 puts the LLM in before the FEC, the ECO creates the symbol error that
+       it means to remove, and every planned check still passes, because the far end in the
+       testbench is built on the ECO's premise.
+     - medium, high if the premise is wrong
+     - The plan's overhead row no longer claims a confirmation. The ECO states its basis, the
+       layering of G.709 in which the OTU4 frame with FEC is complete before the multilane
+       adaptation of Annex C writes the LLM over the sixth FAS byte, so the sink restores OA2 before
+       it decodes. The specification says that Annex C was not read.
+     - None that can be run here. The README lists the premise as open until Annex C is checked.

@@ -346,6 +346,34 @@ pins within 200 ps of each other.
 A duty-cycle error of ser_clk moves the fwd_clk edge one for one and comes off one of these
 margins. The pin order of the lanes along the notch edge is given in the floorplan document.
 
+Releases 1.0 and 1.1
+--------------------
+
+The two releases differ at the ports only in the parity of RS codeword 5 of row 0, which is byte 5
+of block columns 239 to 254 of row 0. Release 1.1 computes it with OA2 in FAS byte 5, and release
+1.0 with the LLM that both releases send there.
+
+.. list-table:: FAS byte 5 of row 0 by release
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - release
+     - sent on the lanes
+     - covered by the parity
+   * - 1.0
+     - LLM
+     - LLM
+   * - 1.1
+     - LLM
+     - ``28`` (OA2)
+
+In a frame sent with ``CONTROL.FEC_EN`` at 1 whose LLM is not 40 (``28``), all 16 of these parity
+bytes differ between the releases, scrambled or not, and so do the lane bits that carry them on
+every enabled lane. Every other bit of that frame, and every bit of a frame with FEC_EN at 0 or
+LLM 40, is the same in both. Nothing else changes at any port: the timing of every port in
+cycles, the registers, their reset values and the error insertions are the same. The ID register
+reads ``0x4F54_0001`` in both releases, so software cannot tell them apart.
+
 AXI4-Lite slave
 ===============
 

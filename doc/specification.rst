@@ -44,7 +44,8 @@ The first block of row 0 carries the overhead that the block inserts (ITU-T G.70
      - OA2, ``28`` each
    * - 5
      - 6
-     - logical lane marker (LLM), 0 to 239, in place of the third OA2 byte (ITU-T G.709, Annex C)
+     - logical lane marker (LLM), 0 to 239, in place of the third OA2 byte (ITU-T G.709, Annex C).
+       The FEC parity covers ``28`` here (see FEC).
    * - 6
      - 7
      - MFAS, 0 to 255
@@ -208,12 +209,23 @@ bit 7 is the coefficient of ``a^7``.
    g(x) = x^16 + 3b x^15 + 0d x^14 + 68 x^13 + bd x^12 + 44 x^11 + d1 x^10 + 1e x^9 + 08 x^8
         + a3 x^7 + 41 x^6 + 29 x^5 + e5 x^4 + 62 x^3 + 32 x^2 + 24 x + 3b
 
-The design inserts the LLM before the FEC, so the parity covers the LLM byte. This order is the
-design's own choice. The text of ITU-T G.709 was not at hand when this specification was written,
-and the order has not been checked against Annex C. Note that a far end which restores OA2 in
-byte 5 before it decodes the FEC would correct one symbol in codeword 5 of row 0 in every frame
-whose LLM is not ``28``. Check the order against the Recommendation before the block is used with
-such a far end.
+In release 1.1 the parity of codeword 5 of row 0 is computed with OA2 (``28``) in byte 5. At
+row 0, block column 0, encoder 5 takes ``28`` in place of the LLM, while the block itself carries
+the LLM on to the scrambler and the lanes. Seen from the lanes, the LLM is written over the third
+OA2 byte after the FEC, so a far end must put ``28`` back in byte 5 before it decodes row 0.
+
+This order rests on the layering of ITU-T G.709. The OTU4 frame, FEC included, is complete before
+the multilane adaptation of Annex C writes the LLM over the sixth FAS byte on the way out, so the
+sink restores OA2 before it decodes the FEC. The text of the Recommendation was not at hand when
+this specification was written, and Annex C was not read. Check the order against it before you
+use the block with a far end that decodes the FEC. If Annex C puts the LLM in before the FEC, a
+far end that decodes with the LLM in place corrects one symbol in codeword 5 of row 0 in every
+frame whose LLM is not ``28``.
+
+Note that release 1.0 inserts the LLM before the FEC, so its parity covers the LLM byte. A far end
+that restores OA2 corrects one symbol in codeword 5 of row 0 of every release 1.0 frame whose LLM
+is not ``28`` (40), which uses FEC margin and shows corrected errors on a clean link. The two
+releases send the same frames apart from those 16 parity bytes, as the interface document states.
 
 With ``CONTROL.FEC_EN`` at 0 the parity bytes are sent as ``00``. Each encoder's feedback is one
 byte a cycle: one XOR with the top parity byte, a constant GF multiply for each of the 16
@@ -605,6 +617,11 @@ RTL freeze
 The RTL is frozen at commit ``259f71f``. From then on an RTL change needs a reason from a report,
 a review or a failing test.
 
+Release 1.0 is built from this RTL. Release 1.1 adds functional ECO 1, which changes only the
+encoder input of FAS byte 5 (see FEC). Its RTL change is a patch in ``eco/eco1/`` that the build
+applies to a copy, so release 1.0 can still be rebuilt, and its layout is changed on release
+1.0's final database without moving a placed cell.
+
 .. list-table:: Frozen RTL
    :header-rows: 1
    :widths: 50 50
@@ -629,3 +646,6 @@ References
 * ITU-T G.709, Interfaces for the optical transport network: clause 11.2 (scrambling), clause 15
   (FAS, MFAS and SM overhead), Annex A (RS(255,239) FEC), Annex C (OTL4.n lanes and the logical
   lane marker).
+
+The text of the Recommendation was not at hand here. The order of the LLM and the FEC in release
+1.1 rests on the layering of G.709, and Annex C was not read to confirm it.
