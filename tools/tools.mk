@@ -117,3 +117,26 @@ $(EQ_DIR)/placed/pass: $(PLACED_NETLIST)
 	$(call eq_prepare,$(EQ_DIR)/placed,--remove-port scan_out,'TAPCELL*')
 	python3 tools/drop_ports.py scan_out < $(PLACED_NETLIST) > $(EQ_DIR)/placed/in/net.v
 	$(call eq_run,$(EQ_DIR)/placed)
+
+# Synthesis of the ECO's patched copy, with the script and constraints of release 1.0
+$(ECO1_DIR)/syn/inputs.sha256: $(ECO1_DIR)/design.json FORCE
+	$(call content_stamp,$$(cat $(ECO1_DIR)/rtl.f) $(ECO1_DIR)/rtl.f $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS))
+
+$(ECO1_DIR)/syn/$(TOP).v: $(ECO1_DIR)/syn/inputs.sha256
+	@echo "synth: patched copy of functional ECO 1, $(THREADS) threads"
+	rm -rf $(@D)/stages
+	$(SYNTH_TOOL) tools/synth.tcl $(CURDIR) $(ECO1_DIR)/rtl.f $(@D) $(THREADS) 2>&1 | tee $(@D)/synth.log
+
+# Functional ECO 1 on release 1.0's final database
+# A make that runs release 1.0's rules on the ECO's folders leaves this stage out.
+ifneq ($(PNR_DIR),$(ECO1_PNR))
+ECO1_PNR_RUN = PNR_OUT_DIR=$(CURDIR)/$(ECO1_PNR) PNR_START_DB=$(CURDIR)/$(RELEASE_PNR_DIR)/final.odb \
+  PNR_THREADS=$(THREADS) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+$(ECO1_PNR)/eco1.sha256: $(RELEASE_PNR_DIR)/final.def FORCE
+	$(call content_stamp,$(RELEASE_PNR_DIR)/final.odb $(BACKEND_COMMON) flow/eco1.tcl,$(TOOL_VERSIONS))
+
+$(ECO1_PNR)/5_eco.odb: $(ECO1_PNR)/eco1.sha256
+	@echo "layout: flow/eco1.tcl"
+	$(ECO1_PNR_RUN) -log $(ECO1_PNR)/eco1.log flow/eco1.tcl
+endif
