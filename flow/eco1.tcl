@@ -164,12 +164,13 @@ foreach net [$block getNets] {
 }
 
 # Add a cell with its output net
+# The net takes the signal's name and the cell adds a suffix, since a netlist cannot give both one name.
 proc add_cell {name master inputs} {
   set master_object [[ord::get_db] findMaster $master]
   if {$master_object eq "NULL"} {
     error "eco1: no master $master"
   }
-  set inst [odb::dbInst_create $::block $master_object $::eco_prefix$name]
+  set inst [odb::dbInst_create $::block $master_object $::eco_prefix${name}_cell]
   foreach {pin net} $inputs {
     [$inst findITerm $pin] connect $net
   }
