@@ -139,11 +139,18 @@ test:
 
 # Full sign-off, outside CI
 # Every check runs, also after one has failed, and the last line counts them.
-OWN_TIMING = CORNER=$(1) LAYOUT=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/$(2).tcl
+# Another layout is checked by setting PNR_DIR, HANDOFF_DIR, SIGNOFF_NAME (the sign-off run whose parasitics
+# are read), DESIGN_JSON and OWN_DIR on the command line. OWN_DIR keeps its reports apart from release 1.0's.
+SIGNOFF_NAME := $(TOP)
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
+DESIGN_JSON := design.json
+OWN_DIR := $(BUILD)/own_checks
+OWN_TIMING = CORNER=$(1) LAYOUT=$(FINAL_DEF) PARASITICS_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
+  REPORT_DIR=$(abspath $(OWN_DIR))/timing QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/$(2).tcl
 OWN_CHECKS := \
-  "four-state RTL|bash scripts/four_state.sh" \
-  "four-state final netlist|bash scripts/four_state.sh --netlist $(HANDOFF_DIR)/$(TOP).v" \
-  "scan shift|bash scripts/scan_shift.sh --netlist $(HANDOFF_DIR)/$(TOP).v" \
+  "four-state RTL|bash scripts/four_state.sh --design $(DESIGN_JSON) --out $(OWN_DIR)/four_state/rtl" \
+  "four-state final netlist|bash scripts/four_state.sh --netlist $(HANDOFF_DIR)/$(TOP).v --out $(OWN_DIR)/four_state/netlist" \
+  "scan shift|bash scripts/scan_shift.sh --netlist $(HANDOFF_DIR)/$(TOP).v --out $(OWN_DIR)/scan_shift" \
   "SLVT share|python3 scripts/slvt_share.py $(FINAL_DEF)" \
   "utilization|python3 scripts/utilization.py --max 65 $(FINAL_DEF)" \
   "clock trees SS|$(call OWN_TIMING,SS,clock_report)" \
@@ -151,7 +158,8 @@ OWN_CHECKS := \
   "lane table SS|$(call OWN_TIMING,SS,lane_table)" \
   "lane table FF|$(call OWN_TIMING,FF,lane_table)" \
   "PHY view|python3 tests/check_phy_view.py --def $(FINAL_DEF)" \
-  "own checks on bad inputs|bash tests/own_checks_selftest.sh"
+  "own checks on bad inputs|LAYOUT=$(FINAL_DEF) SPEF=$(SIGNOFF_PARASITICS)/SS.spef HANDOFF_DIR=$(HANDOFF_DIR) \
+    OWN_DIR=$(OWN_DIR) bash tests/own_checks_selftest.sh"
 
 own-checks:
 	@passed=0; failed=0; failures=""; \
@@ -196,11 +204,14 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/$(TOP)_%.sdc: $(FINAL_DEF) $(FUNC_SDC) $(SHIFT_S
 $(HANDOFF_VIEWS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
 
 # Hand-off netlist and constraints against the final layout, clock by clock
+HANDOFF_SDC_CHECK = python3 scripts/handoff_sdc_check.py --jobs $(THREADS) --handoff-dir $(abspath $(HANDOFF_DIR)) \
+  --layout $(abspath $(FINAL_DEF)) --signoff-parasitics $(abspath $(SIGNOFF_PARASITICS)) --out $(abspath $(OWN_DIR))/handoff_sdc
+
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(HANDOFF_SDCS)
-	python3 scripts/handoff_sdc_check.py --jobs $(THREADS)
+	$(HANDOFF_SDC_CHECK)
 
-OWN_CHECKS += "hand-off constraints|python3 scripts/handoff_sdc_check.py --jobs $(THREADS)"
+OWN_CHECKS += "hand-off constraints|$(HANDOFF_SDC_CHECK)"
 
 # Worst path per class for the run record: setup at SS and hold at FF, in both modes
 # It is a report, so it fails only where a class has no path or the session cannot run.
@@ -212,7 +223,8 @@ path-report:
 	for run in $(PATH_REPORT_RUNS); do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
 	  echo "path report: $$corner $$mode"; \
-	  CORNER=$$corner MODE=$$mode LAYOUT=$(FINAL_DEF) QT_QPA_PLATFORM=offscreen \
+	  CORNER=$$corner MODE=$$mode LAYOUT=$(FINAL_DEF) PARASITICS_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
+	    REPORT_DIR=$(abspath $(OWN_DIR))/timing QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads 2 -exit scripts/worst_paths.tcl || failed=$$((failed + 1)); \
 	done; \
 	echo "path report: $$failed of $(words $(PATH_REPORT_RUNS)) runs failed"; \
@@ -222,8 +234,8 @@ path-report:
 # The abstract is compared with the GDS, the timing views with a timing session on the final layout
 # at the slow corner, and the netlist is linked against the kit. Every part runs, also after one has
 # failed, and the last line counts them.
-HANDOFF_SPEF ?= $(BUILD)/signoff/$(TOP)/parasitics/SS.spef
-HANDOFF_CHECK_DIR := $(BUILD)/own_checks/handoff
+HANDOFF_SPEF ?= $(SIGNOFF_PARASITICS)/SS.spef
+HANDOFF_CHECK_DIR := $(OWN_DIR)/handoff
 HANDOFF_PARTS := \
   "abstract and GDS|python3 scripts/handoff_layout.py --handoff $(HANDOFF_DIR)" \
   "timing views|HANDOFF=$(HANDOFF_DIR) LAYOUT=$(FINAL_DEF) SPEF=$(HANDOFF_SPEF) CORNER=SS REPORT_DIR=$(HANDOFF_CHECK_DIR) \

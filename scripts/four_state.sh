@@ -5,6 +5,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=""
 file_list=""
+design_file=design.json
+out_dir=""
 seed=1
 time_limit=900
 
@@ -19,10 +21,13 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=${2:-}; shift 2 || fail_to_run "--netlist needs a file" ;;
     --files) file_list=${2:-}; shift 2 || fail_to_run "--files needs a file" ;;
+    --design) design_file=${2:-}; shift 2 || fail_to_run "--design needs a file" ;;
     --seed) seed=${2:-}; shift 2 || fail_to_run "--seed needs a number" ;;
     --time-limit) time_limit=${2:-}; shift 2 || fail_to_run "--time-limit needs seconds" ;;
+    --out) out_dir=${2:-}; shift 2 || fail_to_run "--out needs a folder" ;;
     -h|--help)
-      echo "usage: scripts/four_state.sh [--netlist FILE.v] [--files LIST] [--seed N] [--time-limit SECONDS]"
+      echo "usage: scripts/four_state.sh [--netlist FILE.v] [--files LIST] [--design FILE.json] [--seed N]"
+      echo "                             [--time-limit SECONDS] [--out FOLDER]"
       exit 0 ;;
     *) fail_to_run "unknown option $1" ;;
   esac
@@ -41,7 +46,7 @@ if [ -n "$netlist" ]; then
 else
   view=rtl
 fi
-out_dir=build/own_checks/four_state/$view
+[ -n "$out_dir" ] || out_dir=build/own_checks/four_state/$view
 mkdir -p "$out_dir" || fail_to_run "cannot make $out_dir"
 list=$out_dir/files.f
 : > "$list"
@@ -78,10 +83,11 @@ if [ "$view" = rtl ]; then
     [ -f "$file_list" ] || fail_to_run "file list $file_list not found"
     grep -v '^\s*$' "$file_list" > "$list.rtl"
   else
-    [ -f design.json ] || fail_to_run "design.json not found"
-    python3 - > "$list.rtl" <<'EOF' || fail_to_run "design.json has no readable file list"
+    [ -f "$design_file" ] || fail_to_run "$design_file not found"
+    python3 - "$design_file" > "$list.rtl" <<'EOF' || fail_to_run "$design_file has no readable file list"
 import json
-design = json.load(open("design.json"))
+import sys
+design = json.load(open(sys.argv[1]))
 for folder in design.get("inc") or []:
     print(f"+incdir+{folder}")
 for name in design["files"]:

@@ -16,7 +16,7 @@ if {$corner ni {SS FF}} {
 }
 set design [setting TOP otu4_tx]
 set layout [setting LAYOUT [file join $root build pnr final.def]]
-set parasitics_dir [file normalize [file join $root build signoff $design parasitics]]
+set parasitics_dir [file normalize [setting PARASITICS_DIR [file join $root build signoff $design parasitics]]]
 set spef [setting SPEF [file join $parasitics_dir $corner.spef]]
 set sdc [setting SDC [file join $root constraints ${design}_func.sdc]]
 set report_dir [setting REPORT_DIR [file join $root build own_checks timing]]

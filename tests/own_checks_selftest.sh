@@ -3,7 +3,8 @@
 set -uo pipefail
 
 cd "$(dirname "$0")/.." || exit 2
-out=build/own_checks/selftest
+own_dir=${OWN_DIR:-build/own_checks}
+out=$own_dir/selftest
 mkdir -p "$out" || exit 2
 cases=0
 wrong=0
@@ -29,9 +30,9 @@ expect() {
 
 # Four-state simulation
 expect four_state_unknown_ready 1 'FOUR-STATE FAIL \(netlist\): 2 of 12 outputs' \
-  scripts/four_state.sh --netlist tests/cases/four_state_unknown_ready.v
+  scripts/four_state.sh --netlist tests/cases/four_state_unknown_ready.v --out "$own_dir/four_state/netlist"
 expect four_state_missing_netlist 2 '^FOUR-STATE FAIL: not simulated' \
-  scripts/four_state.sh --netlist tests/cases/no_such_netlist.v
+  scripts/four_state.sh --netlist tests/cases/no_such_netlist.v --out "$own_dir/four_state/netlist"
 
 # SLVT share
 expect slvt_share_over 1 '^SLVT SHARE FAIL: 37.50% \(3 of 8 cells\)' \
@@ -160,7 +161,7 @@ fi
 if [ -f "$layout" ] && [ -f "$spef" ] && [ -f "$views_handoff/otu4_tx_SS.lib" ]; then
   # Reuse port figures of this layout and these parasitics that are newer than both, or measure them
   figures=""
-  for candidate in build/own_checks/handoff/handoff_ports_SS.tsv "$out/handoff_ports_SS.tsv"; do
+  for candidate in "$own_dir/handoff/handoff_ports_SS.tsv" "$out/handoff_ports_SS.tsv"; do
     if [ -s "$candidate" ] && [ "$candidate" -nt "$layout" ] && [ "$candidate" -nt "$spef" ] &&
        head -n 1 "$candidate" | awk -F '\t' -v layout="$layout" -v spef="$spef" \
          '$2 == layout && $3 == spef { found = 1 } END { exit !found }'; then
