@@ -43,6 +43,7 @@ endef
 .PHONY: all synth place layout eco handoff equivalence equivalence-synth early check-floorplan test own-checks signoff clean FORCE
 all: synth
 
+include eco/eco1.mk
 include tools/tools.mk
 
 # File list
@@ -122,6 +123,9 @@ test:
 	echo "test: bench, mutants and coverage"; \
 	if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures bench"; fi; \
+	echo "test: bench of functional ECO 1"; \
+	if $(MAKE) --no-print-directory eco1-test; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); failures="$$failures eco1-bench"; fi; \
 	echo "test: synthesis and placement"; \
 	if $(MAKE) --no-print-directory place; then \
 	  passed=$$((passed + 1)); \
@@ -173,17 +177,35 @@ own-checks:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Full sign-off from a clean checkout, then the own checks, the hand-off views read back and
-# the worst paths, which all read its parasitics
+# Full sign-off from a clean checkout
+# Release 1.0 is rebuilt and signed off, functional ECO 1 is applied to its final database and
+# signed off as release 1.1, and the own checks, the hand-off views read back and the worst paths
+# are run on release 1.1's layout, reading its sign-off parasitics. Every step runs, also after one
+# has failed. signoff-1.0 and signoff-1.1 take one release each.
 # SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-1.0 signoff-1.1
 
-signoff: handoff
+signoff: handoff eco1
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff-check || status=1; \
 	$(MAKE) --no-print-directory path-report || status=1; \
+	exit $$status
+
+signoff-1.1: eco1
+	@status=0; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(ECO1_MAKE) own-checks || status=1; \
+	$(ECO1_MAKE) handoff-check || status=1; \
+	$(ECO1_MAKE) path-report || status=1; \
 	exit $$status
 
 # Hand-off constraints
