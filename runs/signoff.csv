@@ -13,3 +13,16 @@ otu4_tx,setup_slack_ns,0.150462
 otu4_tx,synth_cells,45513
 otu4_tx,timed_endpoints,68506
 otu4_tx,wire_length_um,564775
+otu4_tx_eco1,bench_line_mbps,111810
+otu4_tx_eco1,cell_area_um2,10326.2
+otu4_tx_eco1,core_area_um2,54419.6
+otu4_tx_eco1,die_area_um2,56453.8
+otu4_tx_eco1,excepted_endpoints,436
+otu4_tx_eco1,exceptions,12
+otu4_tx_eco1,hold_slack_ns,0.014532
+otu4_tx_eco1,max_delays_ns,1
+otu4_tx_eco1,period_ns,1
+otu4_tx_eco1,setup_slack_ns,0.105112
+otu4_tx_eco1,synth_cells,45789
+otu4_tx_eco1,timed_endpoints,68506
+otu4_tx_eco1,wire_length_um,565010
