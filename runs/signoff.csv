@@ -22,6 +22,7 @@ otu4_tx_eco1,exceptions,12
 otu4_tx_eco1,hold_slack_ns,0.014532
 otu4_tx_eco1,max_delays_ns,1
 otu4_tx_eco1,period_ns,1
+otu4_tx_eco1,power_mw,106.448
 otu4_tx_eco1,setup_slack_ns,0.105112
 otu4_tx_eco1,synth_cells,45789
 otu4_tx_eco1,timed_endpoints,68506
