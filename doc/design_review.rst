@@ -210,9 +210,11 @@ showed three faults, E1 to E3, and the ECO plan was fixed as the table gives.
        added.
      - medium
      - Fill is removed only in a window around the new cells, and the window is filled again. The
-       frozen table excepts the window's filler cells by name, with the reason. The goals hold cells
-       moved at 0 and bound cells added and removed by the window's fill plus the ECO's cells.
-     - The frozen check and the goals of the ECO's sign-off configuration.
+       goals hold cells moved at 0 and bound cells added and removed by the window's fill plus the
+       ECO's cells. The sign-off's frozen check turned out to leave filler cells out, so the list
+       of the window's filler cells as exceptions matched no change, failed the check, and was
+       taken out.
+     - The frozen check and the goals of the ECO's sign-off configuration (run R08).
    * - E3
      - The plan's overhead row said that the specification confirmed the pre-FEC order of the LLM,
        the specification said that the order was never checked, and the ECO took the opposite

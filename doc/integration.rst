@@ -14,9 +14,12 @@ black-box view document.
 Hand-off views
 ==============
 
-``make handoff`` builds the layout and writes every view into ``build/handoff/``. Each view is
-produced from the final database, which is the routed layout after the ECO stage, so the views
-describe the same layout as the sign-off. ``make signoff`` then reads them back:
+The current release is 1.1. ``make eco1`` applies functional ECO 1 to release 1.0's final
+database and writes every view of release 1.1 into ``build/eco1/handoff/``, and ``make handoff``
+writes release 1.0's into ``build/handoff/``. Each view is produced from its release's final
+database, so the views describe the same layout as the sign-off. The two releases have the same
+ports, pins, outline and PHY views, and differ only in 12 cells near FEC encoder 5 (see the run
+record of R08). ``make signoff`` then reads them back:
 
 * ``make handoff-check`` holds the abstract to the GDS (size, L outline, and every pin's layer,
   position and label), loads the SS, TT and FF timing views, holds the SS view's port timing
@@ -32,7 +35,7 @@ kit's Liberty and the hand-off netlist, the hold check at the scan input of
 ``u_lane_bank3.gen_slice[4].slice_bits[107]`` reported no path, while the sign-off times it. The
 cause was not found, so make sure that your timer reports the scan inputs' hold checks.
 
-.. list-table:: Views in build/handoff/
+.. list-table:: Views in the hand-off folder
    :header-rows: 1
    :widths: 24 38 38
 
@@ -94,75 +97,75 @@ rests on the typical-only SRAM views`_.
    * - core_clk insertion delay, pin to latest sink (SS, late; FF)
      - 312.8 ps; 207.9 ps
      - 350 ps
-     - R07
+     - R08
    * - axi_clk insertion delay, core_clk pin to latest sink (SS, late; FF)
      - 308.9 ps; 184.8 ps
      - 420 ps
-     - R07
+     - R08
    * - ser_clk insertion delay, pin to latest sink (SS, late; FF)
      - 212.3 ps; 142.1 ps
      - 350 ps
-     - R07
+     - R08
    * - scan_clk mean arrival at the registers in shift (SS; FF)
      - 333.6 ps; 197.0 ps
      -
-     - R07
+     - R08
    * - skew of core_clk, axi_clk, ser_clk (SS)
      - 40.2, 11.3, 18.2 ps
      - 80 ps
-     - R07
+     - R08
    * - axi_clk leaves against core_clk leaves, mean (SS)
      - 12.3 ps later
      - 40 ps
-     - R07
+     - R08
    * - fwd_clk rising edge at its pin after the ser_clk edge at the pin, midway between early and late
      - 343.3 to 353.1 ps (SS), 197.4 to 208.5 ps (FF)
      -
-     - R07
+     - R08
    * - per-lane spread of 40 data bits and fwd_clk, worst lane (SS; FF)
      - 27.6 ps; 13.8 ps
      - 60 ps
-     - R07
+     - R08
    * - lane-to-lane fwd_clk spread (SS; FF)
      - 9.8 ps; 11.1 ps
      - 200 ps
-     - R07
+     - R08
    * - PHY setup and hold margin at the pins, worst lane (SS)
      - 335.8 and 403.7 ps
      - 0 ps
-     - R07
+     - R08
    * - setup slack, func and shift (SS)
-     - +150.5 ps, +659.3 ps
+     - +105.1 ps, +659.3 ps
      - 0 ps
-     - R07
+     - R08
    * - hold slack, worst mode and corner (FF, both modes)
      - +14.5 ps
      - 0 ps
-     - R07
+     - R08
    * - power at the typical corner, sustained workload
      - 106.4 mW, of which the SRAMs are 80.4 mW: 28.4 mW from their typical views and the specification's assumed 52 mW
      -
-     - R07
+     - R08
    * - static IR drop, worst rail (VSS)
      - 0.71% (4.95 mV)
      - 3%
-     - R07
+     - R08
    * - supply pin shapes per net
      - 22 on M8, 22 on M9
      -
-     - R07
+     - R08
    * - scan chains
      - 8 chains of 1,972 to 1,973 flops, 3 lockup latches
      -
-     - R07
+     - R08
    * - cells as placed (scan flops included, taps excluded)
      - 50,305
      -
      - R07
    * - standard-cell area, utilization over the L (routed)
-     - 10,325 um2, 60.4%
+     - 10,326 um2, 60.4%
      -
-     - R07
+     - R08
 
 The insertion delays and skews come from ``scripts/clock_report.tcl``, the lane figures from
 ``scripts/lane_table.tcl``, the slacks, scan_clk arrival, power and IR drop from the sign-off, the
@@ -461,8 +464,9 @@ Open items
   layout.
 * IR drop is fed over the block's own M9 pins with ideal supplies. The chip's bump plan is not
   known here.
-* The FEC is computed after the lane marker is inserted. This order has not been checked against
-  ITU-T G.709, Annex C (design specification, FEC).
+* Release 1.1 computes the parity of codeword 5 of row 0 with OA2 in FAS byte 5, as if the lane
+  marker were written in after the FEC, and release 1.0 over the lane marker. The basis is the
+  layering of ITU-T G.709, and Annex C was not read to confirm it (design specification, FEC).
 * Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because
   the design has 15,800 flops.
 * Scan capture is not constrained: no mode times a capture cycle with ``test_mode`` at 1 and

@@ -6,7 +6,8 @@ worst scene of the slow corner (setup) and of either corner (hold); area is the 
 as placed in um2. Cells as placed are counted after global placement and its repair, scan flops
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
-``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06) and ``07_release.rst`` (R07).
+``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
+``08_release_1_1.rst`` (R08).
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +92,13 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - 0
      - 10,325
      - 50,305
+   * - R08 (release 1.1, functional ECO 1 on R07's layout)
+     - ``03641be``
+     - full sign-off of release 1.1 with ``--release`` (PASS), own checks, hand-off checks
+     - +105.1
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 10,326
+     - 50,305 and 12 ECO cells
