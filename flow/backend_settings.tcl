@@ -142,6 +142,29 @@ set extraction_hold_gap 5
 set repair_hold_margin [expr {$hold_margin + $extraction_hold_gap}]
 set hold_buffer_percent 30
 
+# Release
+# Release 1.2 repairs hold with the kit's hold cells and orders the scan chains by clock leaf
+# once the tree is built. Without PNR_RELEASE every stage builds release 1.0 as released.
+set release [env_or PNR_RELEASE 1.0]
+if {$release ni {1.0 1.2}} {
+  error "settings: PNR_RELEASE is $release, not 1.0 or 1.2"
+}
+
+# Hold cells, smallest first
+# Each hold cell of release 1.2 is swapped down to the smallest of these that still meets the
+# repair target, because a repair picks one cell for all its ends. Hold repair keeps the setup
+# margin and the extraction gap, since HB4xp67 adds 75 to 100 ps at SS.
+set hold_cell_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_setup_margin [expr {$setup_margin + $extraction_hold_gap}]
+
+# Setup bar of release 1.2
+# Release 1.1 signed off with 105 ps of setup slack, and release 1.2 must keep 100 ps of it, so
+# its repairs aim the flow's margin above that bar, and hold repair keeps the gap on top.
+if {$release eq "1.2"} {
+  set setup_margin [expr {100 + $setup_margin}]
+  set hold_setup_margin [expr {$setup_margin + $extraction_hold_gap}]
+}
+
 # Slew and load margins of the ECO's design repair, in percent of the Liberty limits
 set eco_slew_margin 10
 set eco_cap_margin 10
@@ -158,3 +181,4 @@ foreach vt {R L SL} {
 # Hand-off
 set handoff_dir [env_or PNR_HANDOFF_DIR [file join $root build handoff]]
 set extraction_rules [file join $platform_dir rcx_patterns.rules]
+source [file join $root flow hold_repair.tcl]

@@ -399,6 +399,13 @@ report_scene_slack
 report_clock_trees
 report_lane_pins
 
+# Order the chains by clock leaf, in release 1.2 alone
+if {$release eq "1.2"} {
+  source [file join $root flow scan_reorder.tcl]
+  summary_line $scan_reorder_summary
+  estimate_parasitics -placement
+}
+
 # Keep the lane output paths as built
 # Repair must not buffer between a lane flop and its pin, or the lane's 41 pins drift apart.
 foreach name [concat $lane_path_nets $lane_nets] {
@@ -409,7 +416,7 @@ foreach name [concat $lane_path_nets $lane_nets] {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
 flow_hook cts_repaired
 

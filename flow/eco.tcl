@@ -89,7 +89,7 @@ if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_miss} {
-  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_hold
 }
 detailed_placement
 foreach inst $held {

@@ -28,7 +28,7 @@ report_scene_slack
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
