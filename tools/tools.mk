@@ -13,9 +13,12 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQ_TOOL) --version)
+LAYOUT_STAMP_WORDS = $(TOOL_VERSIONS)$(if $(filter-out 1.0,$(RELEASE)), release $(RELEASE))
 
 # Synthesis
 # The netlist is rebuilt only when the hash of the RTL, the constraints or the script changes.
+# A release that lays out the patched copy takes its netlist from the rules of functional ECO 1.
+ifeq ($(SYN_DIR),$(BUILD)/syn)
 $(SYN_DIR)/inputs.sha256: $(SYN_DIR)/rtl.f FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYN_DIR)/rtl.f tools/synth.tcl,$(TOOL_VERSIONS))
 
@@ -24,18 +27,19 @@ $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
 	rm -rf $(SYN_DIR)/stages
 	$(SYNTH_TOOL) tools/synth.tcl $(CURDIR) $(SYN_DIR)/rtl.f $(SYN_DIR) $(THREADS) 2>&1 | tee $(SYN_DIR)/synth.log
 	@grep -h "FLOW-040" $(SYN_DIR)/synth.log || true
+endif
 
 # Layout
 # Each layout script takes its netlist, constraints, output folder and thread count from the
 # environment. A stage is redone when the hash of its input database or of its scripts changes.
 PNR_ENV = PNR_NETLIST=$(CURDIR)/$(SYN_NETLIST) PNR_SDC=$(CURDIR)/$(FUNC_SDC) PNR_OUT_DIR=$(CURDIR)/$(PNR_DIR) \
-  PNR_THREADS=$(THREADS) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks
+  PNR_THREADS=$(THREADS) PNR_RELEASE=$(RELEASE) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks
 PNR_RUN = $(PNR_ENV) $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 PNR_COMMON = $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(wildcard tools/hooks/*.tcl)
-BACKEND_COMMON = $(PNR_COMMON) flow/backend_settings.tcl flow/stage_reports.tcl
+BACKEND_COMMON = $(PNR_COMMON) flow/backend_settings.tcl flow/hold_repair.tcl flow/stage_reports.tcl
 
 $(PNR_DIR)/place.sha256: $(SYN_NETLIST) FORCE
-	$(call content_stamp,$(SYN_NETLIST) $(PNR_COMMON) $(PLACE_INPUTS),$(TOOL_VERSIONS))
+	$(call content_stamp,$(SYN_NETLIST) $(PNR_COMMON) $(PLACE_INPUTS),$(LAYOUT_STAMP_WORDS))
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/place.sha256
 	@for script in $(PLACE_SCRIPTS); do \
@@ -44,28 +48,28 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/place.sha256
 	done
 
 $(PNR_DIR)/cts.sha256: $(PLACED_DEF) FORCE
-	$(call content_stamp,$(PNR_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(PNR_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl,$(LAYOUT_STAMP_WORDS))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
 	@echo "layout: flow/cts.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl
 
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/3_cts.odb $(BACKEND_COMMON) flow/route.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(PNR_DIR)/3_cts.odb $(BACKEND_COMMON) flow/route.tcl,$(LAYOUT_STAMP_WORDS))
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
 	@echo "layout: flow/route.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/4_route.odb $(BACKEND_COMMON) flow/eco.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(PNR_DIR)/4_route.odb $(BACKEND_COMMON) flow/eco.tcl,$(LAYOUT_STAMP_WORDS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256
 	@echo "layout: flow/eco.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/eco.log flow/eco.tcl
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/5_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
+	$(call content_stamp,$(PNR_DIR)/5_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(LAYOUT_STAMP_WORDS))
 
 $(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(PNR_DIR)/final.sha256
 	@echo "layout: flow/finish.tcl"
@@ -85,7 +89,8 @@ eqcheck-synth: equivalence-synth
 # with its inputs copied one level below. An x in the reference may take any value where the
 # reader reports one.
 EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIBS) $(SRAM_LIBS),'$(lib)'))
-EQ_REF_FLAGS = --top $(TOP) --ignore-assertions $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) -f $(SYN_DIR)/rtl.f
+EQ_REF_FLAGS = --top $(TOP) --ignore-assertions $(addprefix --lib ,$(CELL_LIBS) $(SRAM_LIBS)) -f $(EQ_RTL_LIST)
+EQ_RTL_LIST ?= $(SYN_DIR)/rtl.f
 
 # Arguments: job folder, further reference flags, cells to ignore
 define eq_prepare
