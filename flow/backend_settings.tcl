@@ -157,6 +157,14 @@ if {$release ni {1.0 1.2}} {
 set hold_cell_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_setup_margin [expr {$setup_margin + $extraction_hold_gap}]
 
+# Hold target of the ECO stage
+# In release 1.2 the ECO repairs only the ends that miss, and its own new wires took them from
+# 15.0 ps to 14.3 ps once extracted, so it aims 2 ps higher.
+set eco_hold_margin $repair_hold_margin
+if {$release eq "1.2"} {
+  set eco_hold_margin [expr {$repair_hold_margin + 2}]
+}
+
 # Setup bar of release 1.2
 # Release 1.1 signed off with 105 ps of setup slack, and release 1.2 must keep 100 ps of it, so
 # its repairs aim the flow's margin above that bar, and hold repair keeps the gap on top.

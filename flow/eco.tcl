@@ -45,7 +45,7 @@ foreach net [$block getNets] {
 # which the shorter ser_clk tree can reach at FF. Repair cannot buffer these ends without
 # moving a lane's pins apart, so delay cells go on the mux's scan input, which delays the
 # ser_clk tree in shift alone. Placement estimates read these ends 30 ps too well, so the
-# check waits for extracted wires. The new nets carry no wire until they are extracted.
+# check waits for extracted wires.
 set ser_mux [$block findInst [lindex [split $ser_clock_root_pin /] 0]]
 proc lane_port_hold {} {
   set worst 1e9
@@ -83,13 +83,13 @@ report_limit_violations "after repair_design"
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 set setup_miss [expr {[worst_slack -max] < 0}]
-set hold_miss [expr {[worst_slack -min] < $repair_hold_margin}]
+set hold_miss [expr {[worst_slack -min] < $eco_hold_margin}]
 summary_line "setup misses $setup_miss, hold misses $hold_miss"
 if {$setup_miss} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_miss} {
-  repair_hold
+  repair_hold $eco_hold_margin
 }
 detailed_placement
 foreach inst $held {

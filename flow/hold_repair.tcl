@@ -18,6 +18,12 @@ proc master_counts {insts} {
   return [lsort -stride 2 $counts]
 }
 
+# Area of a master in the database's units
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  return [expr {wide([$master getWidth]) * [$master getHeight]}]
+}
+
 # Worst hold slack behind a cell, over every scene
 proc hold_slack_behind {name} {
   return [get_property [get_pins $name/Y] slack_min]
@@ -25,22 +31,21 @@ proc hold_slack_behind {name} {
 
 # Swap each new hold cell down to the smallest hold cell that keeps its ends at the target
 # A cell whose ends miss the target already stays as it is.
-proc swap_hold_cells_down {insts} {
-  set db [ord::get_db]
+proc swap_hold_cells_down {insts margin} {
   set swapped 0
   foreach inst $insts {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set slack [hold_slack_behind $name]
-    if {$slack < $::repair_hold_margin} {
+    if {$slack < $margin} {
       continue
     }
     foreach candidate $::hold_cell_masters {
-      if {$candidate eq $master} {
+      if {[master_area $candidate] >= [master_area $master]} {
         break
       }
       replace_cell [get_cells $name] [get_lib_cells */$candidate]
-      if {[hold_slack_behind $name] >= $::repair_hold_margin} {
+      if {[hold_slack_behind $name] >= $margin} {
         incr swapped
         break
       }
@@ -53,16 +58,24 @@ proc swap_hold_cells_down {insts} {
 # Repair hold in every scene of the stage
 # Release 1.0 repairs with buffers alone. Release 1.2 frees the hold cells for this repair only,
 # keeps the setup margin and the extraction gap on every path that it slows, and swaps each new
-# cell down afterwards.
-proc repair_hold {} {
+# cell down afterwards. HB1xp67 is left out of the repair itself, which otherwise strings several
+# of them on an end that one larger cell serves, and is reached by the swap. The repair must
+# leave alone the ends that already meet the target: release 1.0's ECO stage gave 2,149 buffers
+# to 46 ends below it, and 2,043 of them went on ends that met it.
+proc repair_hold {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::repair_hold_margin
+  }
   if {$::release eq "1.0"} {
-    repair_timing -hold -hold_margin $::repair_hold_margin -max_buffer_percent $::hold_buffer_percent
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
     return
   }
   set before [instance_names]
-  unset_dont_use $::hold_cell_masters
-  repair_timing -hold -hold_margin $::repair_hold_margin -setup_margin $::hold_setup_margin \
-    -max_buffer_percent $::hold_buffer_percent
+  unset_dont_use [lrange $::hold_cell_masters 1 end]
+  set ::hold_args [list -hold_margin $margin -setup_margin $::hold_setup_margin \
+    -max_buffer_percent $::hold_buffer_percent]
+  flow_hook hold_options
+  repair_timing -hold {*}$::hold_args
   set_dont_use $::hold_cell_masters
   set added {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -71,6 +84,6 @@ proc repair_hold {} {
     }
   }
   puts "hold: repair added [llength $added] cells: [master_counts $added]"
-  set swapped [swap_hold_cells_down $added]
+  set swapped [swap_hold_cells_down $added $margin]
   puts "hold: $swapped cells swapped down: [master_counts $added]"
 }

@@ -216,21 +216,23 @@ proc may_end {inst} {
   return 1
 }
 
-# End the last run of a chain on the flop nearest to the chain's scan output
-# The path from that flop to scan_out is timed in the functional mode too.
-proc end_near_output {chain flops} {
-  set box [[$::block findBTerm "scan_out\[$chain\]"] getBBox]
-  set port_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
-  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+# End a run on the flop nearest to what follows it
+# The last run of a chain ends on a flop that may end a chain, nearest to the chain's scan output,
+# whose path is timed in the functional mode too. A run before a lockup latch ends on a flop that
+# drives no port, nearest to the latch, so that no lane flop carries a long scan wire.
+proc end_near {flops x y last_run} {
   set best ""
   set best_distance 1e30
   for {set index 1} {$index < [llength $flops]} {incr index} {
     set inst [lindex $flops $index]
-    if {[info exists ::port_flop([[lindex $flops [expr {$index - 1}]] getName])] || ![may_end $inst]} {
+    if {[info exists ::port_flop([[lindex $flops [expr {$index - 1}]] getName])]} {
       continue
     }
-    lassign [location $inst] x y
-    set span [expr {abs($x - $port_x) + abs($y - $port_y)}]
+    if {$last_run ? ![may_end $inst] : [info exists ::port_flop([$inst getName])]} {
+      continue
+    }
+    lassign [location $inst] flop_x flop_y
+    set span [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$span < $best_distance} {
       set best $index
       set best_distance $span
@@ -241,6 +243,16 @@ proc end_near_output {chain flops} {
   }
   set inst [lindex $flops $best]
   return [concat [lreplace $flops $best $best] [list $inst]]
+}
+
+proc end_near_output {chain flops} {
+  set box [[$::block findBTerm "scan_out\[$chain\]"] getBBox]
+  return [end_near $flops [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}] 1]
+}
+
+proc end_near_latch {latch flops} {
+  return [end_near $flops {*}[location $latch] 0]
 }
 
 # First pin on a net from which buffers and inverters lead to a scan output
@@ -307,6 +319,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$element eq "END" || [is_lockup $element]} {
       if {$element eq "END"} {
         set run [end_near_output $chain $run]
+      } elseif {[llength $run] > 1 && [info exists port_flop([[lindex $run end] getName])]} {
+        set run [end_near_latch $element $run]
       }
       if {[llength $run] > 0} {
         lappend new_elements {*}[order_domain_run $run]
