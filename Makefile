@@ -11,6 +11,8 @@ SYN_DIR := $(BUILD)/syn
 PNR_DIR := $(BUILD)/pnr
 EQ_DIR := $(BUILD)/eq
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+# Layout behaviour of the release built; see release/release_1_2.mk
+RELEASE ?= 1.0
 
 # Sources
 FUNC_SDC := constraints/$(TOP)_func.sdc
@@ -126,12 +128,12 @@ test:
 	echo "test: bench of functional ECO 1"; \
 	if $(MAKE) --no-print-directory eco1-test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures eco1-bench"; fi; \
-	echo "test: synthesis and placement"; \
-	if $(MAKE) --no-print-directory place; then \
+	echo "test: synthesis and placement of release 1.2"; \
+	if $(MAKE) --no-print-directory release-1.2-place; then \
 	  passed=$$((passed + 1)); \
 	  for step in $(TEST_STEPS); do \
-	    echo "test: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    echo "test: $$step of release 1.2"; \
+	    if $(R12_MAKE) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	  done; \
 	else \
@@ -178,18 +180,32 @@ own-checks:
 	[ $$failed -eq 0 ]
 
 # Full sign-off from a clean checkout
-# Release 1.0 is rebuilt and signed off, functional ECO 1 is applied to its final database and
-# signed off as release 1.1, and the own checks, the hand-off views read back and the worst paths
-# are run on release 1.1's layout, reading its sign-off parasitics. Every step runs, also after one
-# has failed. signoff-1.0 and signoff-1.1 take one release each.
-# SIGNOFF_FLAGS can add --record or --release.
+# Releases 1.0 and 1.2 are laid out side by side, functional ECO 1 is applied to release 1.0's
+# final database as release 1.1, and the final layouts of releases 1.0 and 1.1 are compared with
+# the released ones. The three are signed off side by side, then the own checks, the hand-off views
+# read back and the worst paths are run on release 1.2's layout, reading its sign-off parasitics.
+# Every step runs, also after one has failed. signoff-1.0, signoff-1.1 and signoff-1.2 take one
+# release each. SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_FLAGS ?=
-.PHONY: signoff-1.0 signoff-1.1
+SIGNOFF_JOBS ?= 2
+.PHONY: signoff-1.0 signoff-1.1 signoff-builds
 
-signoff: handoff eco1
+signoff-builds:
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.2
+
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-builds || status=1; \
+	$(MAKE) --no-print-directory release-defs || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 & release_1_0=$$!; \
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 & release_1_1=$$!; \
+	signoff run $(R12_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.2.log 2>&1 & release_1_2=$$!; \
+	wait $$release_1_0 || status=1; tail -n 3 $(BUILD)/signoff_1.0.log; \
+	wait $$release_1_1 || status=1; tail -n 3 $(BUILD)/signoff_1.1.log; \
+	wait $$release_1_2 || status=1; tail -n 3 $(BUILD)/signoff_1.2.log; \
+	$(R12_MAKE) own-checks || status=1; \
+	$(R12_MAKE) handoff-check || status=1; \
+	$(R12_MAKE) path-report || status=1; \
 	exit $$status
 
 signoff-1.0: handoff
@@ -280,3 +296,5 @@ handoff-check:
 
 clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(EQ_DIR) $(HANDOFF_DIR)
+
+include release/release_1_2.mk
