@@ -98,6 +98,24 @@ expect scan_chain_starts_on_port_flop 1 '^  FAIL  chain 3 start u_axi_regs\.s_ax
 expect cell_count_unreadable 2 '^CELL COUNT FAIL: not counted, no COMPONENTS section' \
   python3 scripts/cell_count.py tests/cases/four_state_unknown_ready.v
 
+# Hold-repair cells against a baseline
+# The bad baseline claims 100 hold cells, far below any routed layout of the block. Only the count is
+# judged here, from the layout's structure, so that no timing session runs.
+expect hold_cells_missing_def 2 '^HOLD CELLS FAIL: not counted: cannot read the layout' \
+  python3 scripts/hold_cells.py --layout tests/cases/no_such_layout.def --structure-only --out "$out/hold_cells"
+# The chain table lies beside the layout, or with release 1.0's stages for release 1.1's ECO.
+chain_table=$(dirname "$layout")/scan_chains.csv
+[ -f "$chain_table" ] || chain_table=build/pnr/scan_chains.csv
+if [ -f "$layout" ]; then
+  expect hold_cells_small_baseline 1 '^HOLD CELLS FAIL: [0-9]+ hold cells, more than 50 \(0\.5 of the baseline.s 100\)' \
+    python3 scripts/hold_cells.py --layout "$layout" --structure-only --out "$out/hold_cells" --scan-chains "$chain_table" \
+    --baseline tests/cases/hold_cells_small_baseline.json --max-fraction 0.5
+else
+  echo "selftest: no routed layout ($layout)"
+  echo "  the small hold-cell baseline was not tried"
+  wrong=$((wrong + 1))
+fi
+
 # Worst path report
 # The bad constraints declare axi_clk asynchronous to core_clk, so both classes between them lose every path.
 expect worst_paths_missing_spef 2 'cannot run: parasitics file tests/cases/no_such.spef not found' \
