@@ -4,7 +4,8 @@
 # that a shift hop stays within one leaf net where it can, and otherwise goes from a later leaf
 # to an earlier one, where the capture clock comes first and hold is easier. A chain keeps its
 # flops, its domains, its lockup latches and its first and last flop. A flop that drives an
-# output port keeps the flop after it, so the scan wire on its port net stays short.
+# output port keeps its place and is followed by the nearest flop, so the scan wire on its port
+# net stays short.
 
 set sync_first_stage_pattern {*_sync*.stage\[0\]*}
 set block [ord::get_db_block]
@@ -158,25 +159,41 @@ proc order_run {previous run} {
   return $ordered
 }
 
-# Fixed flops of a domain run: its ends, port flops and the flop after each port flop
-proc order_domain_run {flops} {
-  set fixed {}
-  set count [llength $flops]
-  for {set index 0} {$index < $count} {incr index} {
-    set inst [lindex $flops $index]
-    set keep [expr {$index == 0 || $index == $count - 1 || [info exists ::port_flop([$inst getName])]}]
-    if {$index > 0 && [info exists ::port_flop([[lindex $flops [expr {$index - 1}]] getName])]} {
-      set keep 1
+# Nearest flop of a list to a flop
+proc nearest {inst flops} {
+  set best 0
+  set best_distance 1e30
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set span [distance $inst [lindex $flops $index]]
+    if {$span < $best_distance} {
+      set best $index
+      set best_distance $span
     }
-    lappend fixed $keep
   }
+  return $best
+}
+
+# Order a domain run: its ends and its port flops stay in place
+# The flop after a port flop is the nearest one of the run that follows, because the scan wire
+# loads the port flop's output; the rest of that run follows by leaf.
+proc order_domain_run {flops} {
+  set count [llength $flops]
   set ordered {}
   set run {}
   for {set index 0} {$index < $count} {incr index} {
     set inst [lindex $flops $index]
-    if {[lindex $fixed $index]} {
+    if {$index == 0 || $index == $count - 1 || [info exists ::port_flop([$inst getName])]} {
       if {[llength $run] > 0} {
-        lappend ordered {*}[order_run [lindex $ordered end] $run]
+        set previous [lindex $ordered end]
+        if {[info exists ::port_flop([$previous getName])]} {
+          set first [nearest $previous $run]
+          set previous [lindex $run $first]
+          lappend ordered $previous
+          set run [lreplace $run $first $first]
+        }
+        if {[llength $run] > 0} {
+          lappend ordered {*}[order_run $previous $run]
+        }
         set run {}
       }
       lappend ordered $inst
@@ -225,9 +242,6 @@ proc end_near {flops x y last_run} {
   set best_distance 1e30
   for {set index 1} {$index < [llength $flops]} {incr index} {
     set inst [lindex $flops $index]
-    if {[info exists ::port_flop([[lindex $flops [expr {$index - 1}]] getName])]} {
-      continue
-    }
     if {$last_run ? ![may_end $inst] : [info exists ::port_flop([$inst getName])]} {
       continue
     }
@@ -311,6 +325,7 @@ set totals {0 0 0 0 0 0}
 set new_chains {}
 set hop_wire_before 0.0
 set hop_wire_after 0.0
+set port_hop 0.0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set elements [trace_chain $chain]
   set new_elements {}
@@ -338,6 +353,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set before [hop_counts $elements]
   set after [hop_counts $new_elements]
+  for {set index 1} {$index < [llength $new_elements]} {incr index} {
+    set from [lindex $new_elements [expr {$index - 1}]]
+    if {[info exists port_flop([$from getName])]} {
+      set port_hop [expr {max($port_hop, [distance $from [lindex $new_elements $index]])}]
+    }
+  }
   for {set index 1} {$index < [llength $elements]} {incr index} {
     set hop_wire_before [expr {$hop_wire_before + [distance [lindex $elements [expr {$index - 1}]] [lindex $elements $index]]}]
     set hop_wire_after [expr {$hop_wire_after + [distance [lindex $new_elements [expr {$index - 1}]] [lindex $new_elements $index]]}]
@@ -368,6 +389,26 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set source_net [[$element findITerm [expr {[is_lockup $element] ? "Q" : "QN"}]] getNet]
   }
   lappend new_chains $new_elements
+}
+
+# Buffer each long hop out of a port flop
+# Where no flop of the domain stands near a port flop, a buffer beside it takes the scan wire
+# off its port net, which must stay inside the lane spread.
+set port_hop_limit 10.0
+set scan_hop_buffer BUFx2_ASAP7_75t_R
+set port_hop_buffers 0
+foreach elements $new_chains {
+  for {set index 1} {$index < [llength $elements]} {incr index} {
+    set from [lindex $elements [expr {$index - 1}]]
+    set to [lindex $elements $index]
+    if {![info exists port_flop([$from getName])] || [distance $from $to] <= $port_hop_limit} {
+      continue
+    }
+    set input [expr {[is_lockup $to] ? "D" : "SI"}]
+    insert_buffer -buffer_cell $scan_hop_buffer -load_pins [get_pins "[$to getName]/$input"] \
+      -location [location $from] -buffer_name scan_port_hop -net_name scan_port_hop
+    incr port_hop_buffers
+  }
 }
 
 # Check the stitching against the new order
@@ -424,7 +465,10 @@ close $table
 lassign $totals same_before later_before earlier_before same_after later_after earlier_after
 puts [format "scan reorder: hops within a leaf %d to %d, later leaf first %d to %d, earlier leaf first %d to %d" \
   $same_before $same_after $later_before $later_after $earlier_before $earlier_after]
+puts [format "scan reorder: longest hop from a port flop %.1f um, %d such hops over %.0f um buffered" \
+  $port_hop $port_hop_buffers $port_hop_limit]
 puts [format "scan reorder: hop distance %.0f um to %.0f um, %d buffers or inverters and %d scan nets left without loads removed" \
   $hop_wire_before $hop_wire_after $removed_cells $removed]
-set scan_reorder_summary [format "scan hops within a leaf %d to %d, later leaf first %d to %d, earlier leaf first %d to %d, hop distance %.0f to %.0f um" \
-  $same_before $same_after $later_before $later_after $earlier_before $earlier_after $hop_wire_before $hop_wire_after]
+set scan_reorder_summary [format "scan hops within a leaf %d to %d, later leaf first %d to %d, earlier leaf first %d to %d, hop distance %.0f to %.0f um, longest from a port flop %.1f um, %d buffered" \
+  $same_before $same_after $later_before $later_after $earlier_before $earlier_after $hop_wire_before $hop_wire_after \
+  $port_hop $port_hop_buffers]
