@@ -19,7 +19,7 @@ FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLACE_INPUTS := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl flow/place.tcl \
-  flow/scan_stitch.tcl
+  flow/scan_stitch.tcl release/pins_release_1_1.csv
 
 # Stage outputs
 SYN_NETLIST := $(SYN_DIR)/$(TOP).v

@@ -57,6 +57,28 @@ foreach group $notch_edge_groups {
 close $notch_pin_table
 puts "pins: $order pins on the notch edge from y = [format %.2f $notch_top] down"
 
+# Release 1.2 keeps release 1.1's pins
+# Pin placement follows the netlist, so a new implementation would move the left and bottom
+# edge pins; release 1.2 places each of them where release 1.1 has it.
+if {[env_or PNR_RELEASE 1.0] eq "1.2"} {
+  set pin_table [open [file join $root release pins_release_1_1.csv]]
+  set table_pins 0
+  while {[gets $pin_table line] >= 0} {
+    if {[string match #* $line] || [string match pin,* $line]} {
+      continue
+    }
+    lassign [split $line ,] port layer x y width height
+    if {[string match fwd_clk* $port] || [string match lane* $port] || $port in {ser_clk ser_rst_n}} {
+      continue
+    }
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr table_pins
+  }
+  close $pin_table
+  puts "pins: $table_pins left and bottom edge pins placed as in release 1.1"
+  return
+}
+
 # ODU4 input on the left edge, between the row buffer and the upper lane banks
 set odu_bottom [expr {$row_buffer_top + 2 * $macro_halo}]
 set odu_top [expr {$upper_bank1_y - 2 * $macro_halo}]

@@ -210,39 +210,50 @@ proc bare_name {inst} {
   return [string map {\\ ""} [$inst getName]]
 }
 
-proc may_end {inst} {
+# Is a flop a synchronizer's first stage: by its wrapper's name, or a D from a flop of another domain
+proc first_stage {inst} {
   set name [bare_name $inst]
-  if {[info exists ::port_flop([$inst getName])] || $::flop_domain($name) ni {core_clk axi_clk}
-      || [string match $::sync_first_stage_pattern $name]} {
-    return 0
+  if {[string match $::sync_first_stage_pattern $name]} {
+    return 1
   }
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
     set driver [chain_driver $net]
     if {$driver eq ""} {
-      return 1
+      return 0
     }
     if {[info exists ::flop_domain([bare_name $driver])]} {
-      return [expr {$::flop_domain([bare_name $driver]) eq $::flop_domain($name)}]
+      return [expr {$::flop_domain([bare_name $driver]) ne $::flop_domain($name)}]
     }
     if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} {
-      return 1
+      return 0
     }
     set net [[$driver findITerm A] getNet]
   }
-  return 1
+  return 0
+}
+
+proc may_end {inst} {
+  return [expr {![info exists ::port_flop([$inst getName])] && ![first_stage $inst]
+    && $::flop_domain([bare_name $inst]) in {core_clk axi_clk}}]
+}
+
+# May a flop stand before a lockup latch: no port flop and no synchronizer's first stage,
+# which must feed its second stage alone
+proc may_end_run {inst} {
+  return [expr {![info exists ::port_flop([$inst getName])] && ![first_stage $inst]}]
 }
 
 # End a run on the flop nearest to what follows it
 # The last run of a chain ends on a flop that may end a chain, nearest to the chain's scan output,
 # whose path is timed in the functional mode too. A run before a lockup latch ends on a flop that
-# drives no port, nearest to the latch, so that no lane flop carries a long scan wire.
+# drives no port and is no synchronizer's first stage, nearest to the latch.
 proc end_near {flops x y last_run} {
   set best ""
   set best_distance 1e30
   for {set index 1} {$index < [llength $flops]} {incr index} {
     set inst [lindex $flops $index]
-    if {$last_run ? ![may_end $inst] : [info exists ::port_flop([$inst getName])]} {
+    if {$last_run ? ![may_end $inst] : ![may_end_run $inst]} {
       continue
     }
     lassign [location $inst] flop_x flop_y
@@ -334,7 +345,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$element eq "END" || [is_lockup $element]} {
       if {$element eq "END"} {
         set run [end_near_output $chain $run]
-      } elseif {[llength $run] > 1 && [info exists port_flop([[lindex $run end] getName])]} {
+      } elseif {[llength $run] > 1 && ![may_end_run [lindex $run end]]} {
         set run [end_near_latch $element $run]
       }
       if {[llength $run] > 0} {
