@@ -280,23 +280,16 @@ proc end_near_latch {latch flops} {
   return [end_near $flops {*}[location $latch] 0]
 }
 
-# First pin on a net from which buffers and inverters lead to a scan output
-proc scan_out_hop {net chain} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$chain\]"} {
-      return $bterm
-    }
+# Input of the cell that drives a scan output port
+# Only that port buffer moves to the new last flop: a buffer on the way to it may also drive
+# functional loads of the old last flop.
+proc scan_out_driver_input {chain} {
+  set net [[$::block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [chain_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1} {
+    error "scan reorder: scan_out\[$chain\] is not driven by a buffer of its own"
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL" && [scan_out_hop $output $chain] ne ""} {
-        return $iterm
-      }
-    }
-  }
-  return ""
+  return [$driver findITerm A]
 }
 
 # Count shift hops by their clock leaves
@@ -382,13 +375,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set old_last [lindex $elements end]
   set new_last [lindex $new_elements end]
   if {$old_last ne $new_last} {
-    set old_output [[$old_last findITerm QN] getNet]
-    set hop [scan_out_hop $old_output $chain]
-    if {$hop eq ""} {
-      error "scan reorder: no path from [$old_last getName] to scan_out\[$chain\]"
-    }
-    $hop disconnect
-    $hop connect [[$new_last findITerm QN] getNet]
+    set port_input [scan_out_driver_input $chain]
+    $port_input disconnect
+    $port_input connect [[$new_last findITerm QN] getNet]
   }
   set source_net [[[lindex $new_elements 0] findITerm [expr {[is_lockup [lindex $new_elements 0]] ? "Q" : "QN"}]] getNet]
   foreach element [lrange $new_elements 1 end] {

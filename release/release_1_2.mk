@@ -41,8 +41,13 @@ HOLD_CELLS_CHECK = python3 scripts/hold_cells.py --layout $(FINAL_DEF) --parasit
   --power $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv --scan-chains $(PNR_DIR)/scan_chains.csv \
   --baseline signoff/hold_cells_release_1_1.json --max-fraction 0.5 --jobs 4 --out $(OWN_DIR)/hold_cells
 
+# The count of release 1.2's layout, whichever release the make was called for
 hold-cells:
+ifeq ($(RELEASE),1.2)
 	$(HOLD_CELLS_CHECK)
+else
+	$(R12_MAKE) hold-cells
+endif
 
 # The released layouts of releases 1.0 and 1.1 must rebuild exactly
 release-defs:

@@ -122,9 +122,11 @@ The test command, which CI runs, is:
     make test
 
 It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, the
-`lock`, `design` and `bench` checks of release 1.1's patched copy, synthesis and placement on the L floorplan (with the count of cells as placed), equivalence of the
-placed netlist with the RTL, the sign-off command's early checks on the placed design, and the
-floorplan and scan check. Its last line counts the steps that passed and failed.
+`lock`, `design` and `bench` checks of release 1.1's patched copy, and then release 1.2's
+synthesis (the patched copy) and placement on the L floorplan with the count of cells as placed,
+equivalence of the placed netlist with the patched RTL, the sign-off command's early checks on the
+placed design, and the floorplan and scan check. Release 1.0's placement is checked by its rebuild
+in `make signoff`. Its last line counts the steps that passed and failed.
 
 | target | what it builds or checks |
 |---|---|
@@ -133,8 +135,10 @@ floorplan and scan check. Its last line counts the steps that passed and failed.
 | `make layout` | clock trees, routing, ECO, final database and GDS, `build/pnr/` |
 | `make handoff` | the layout and every hand-off view, `build/handoff/` |
 | `make eco1` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's final database and every hand-off view, `build/eco1/` |
-| `make signoff` | both releases signed off, then the own checks, `make handoff-check` and `make path-report` on release 1.1 |
-| `make signoff-1.0`, `make signoff-1.1` | one release's sign-off and checks |
+| `make release-1.2` | release 1.2: a new layout of the patched copy, every hand-off view and the scan chain table, `build/release_1_2/` |
+| `make signoff` | releases 1.0 and 1.2 laid out side by side, release 1.1's ECO, the released DEFs of 1.0 and 1.1 compared (`make release-defs`), the three releases signed off side by side, then the own checks, `make handoff-check` and `make path-report` on release 1.2 |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release's sign-off and checks |
+| `make hold-cells` | the hold-cell count of release 1.2 against release 1.1's, at half of its count and power (`scripts/hold_cells.py`) |
 | `make eco1-bench-on-1.0` | the ECO's bench on release 1.0's RTL, which must fail |
 | `make handoff-check` | the hand-off views read back against the layout and the kit |
 | `make path-report` | the worst path of each class at SS and FF in both modes, for the run records |
