@@ -12,8 +12,9 @@ R12_SIGNOFF_NAME := $(TOP)_1_2
 
 .PHONY: release-1.2 release-1.2-place signoff-1.2 hold-cells release-defs
 
-# Every rule of release 1.0, on release 1.2's folders and settings
-R12_MAKE = PNR_HANDOFF_DIR=$(CURDIR)/$(R12_HANDOFF) $(MAKE) --no-print-directory RELEASE=1.2 \
+# Every rule of release 1.0, on release 1.2's folders and settings; the picture scripts take
+# their folder from PNR_OUT_DIR
+R12_MAKE = PNR_OUT_DIR=$(CURDIR)/$(R12_PNR) PNR_HANDOFF_DIR=$(CURDIR)/$(R12_HANDOFF) $(MAKE) --no-print-directory RELEASE=1.2 \
   SYN_DIR=$(ECO1_DIR)/syn EQ_RTL_LIST=$(ECO1_DIR)/rtl.f EQ_DIR=$(R12_DIR)/eq PNR_DIR=$(R12_PNR) \
   HANDOFF_DIR=$(R12_HANDOFF) SIGNOFF_CONFIG=$(R12_CONFIG) SIGNOFF_NAME=$(R12_SIGNOFF_NAME) \
   DESIGN_JSON=$(ECO1_DIR)/design.json OWN_DIR=$(R12_OWN)
