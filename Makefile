@@ -172,7 +172,7 @@ own-checks:
 	for entry in $(OWN_CHECKS); do \
 	  name=$${entry%%|*}; command=$${entry#*|}; \
 	  echo "own check: $$name"; \
-	  if eval "$$command"; then passed=$$((passed + 1)); \
+	  if [ -n "$${command// }" ] && eval "$$command"; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures, $$name"; fi; \
 	done; \
 	[ -z "$$failures" ] || echo "own checks failed:$${failures#,}"; \

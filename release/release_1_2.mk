@@ -25,6 +25,12 @@ release-1.2-place: eco1-synth
 release-1.2: eco1-synth
 	$(R12_MAKE) handoff picture $(R12_HANDOFF)/$(TOP)_scan_chains.csv
 
+# Hold cells of the final layout against release 1.1's
+# Count, area and own power of the hold repair, read from the sign-off's parasitics and power.
+HOLD_CELLS_CHECK = python3 scripts/hold_cells.py --layout $(FINAL_DEF) --parasitics-dir $(abspath $(SIGNOFF_PARASITICS)) \
+  --power $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv --scan-chains $(PNR_DIR)/scan_chains.csv \
+  --baseline signoff/hold_cells_release_1_1.json --max-fraction 0.5 --jobs 4 --out $(OWN_DIR)/hold_cells
+
 # Scan chain order for the tester
 # The clock tree stage writes the final order; the own scan check traces it in the hand-off netlist.
 ifeq ($(RELEASE),1.2)
@@ -35,12 +41,6 @@ OWN_CHECKS := $(subst --out $(OWN_DIR)/scan_shift,--chains $(HANDOFF_DIR)/$(TOP)
 OWN_CHECKS += "scan chain rules|python3 tests/check_floorplan.py --def $(FINAL_DEF) --scan-only"
 OWN_CHECKS += "hold cells|$(HOLD_CELLS_CHECK)"
 endif
-
-# Hold cells of the final layout against release 1.1's
-# Count, area and own power of the hold repair, read from the sign-off's parasitics and power.
-HOLD_CELLS_CHECK = python3 scripts/hold_cells.py --layout $(FINAL_DEF) --parasitics-dir $(abspath $(SIGNOFF_PARASITICS)) \
-  --power $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv --scan-chains $(PNR_DIR)/scan_chains.csv \
-  --baseline signoff/hold_cells_release_1_1.json --max-fraction 0.5 --jobs 4 --out $(OWN_DIR)/hold_cells
 
 # The count of release 1.2's layout, whichever release the make was called for
 hold-cells:
