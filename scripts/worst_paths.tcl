@@ -128,11 +128,7 @@ proc largest_stages {stages count} {
   foreach stage [lrange [lsort -real -decreasing -index 0 $stages] 0 [expr {$count - 1}]] {
     lassign $stage delay pin master
     if {$pin eq $last && $master eq "out"} {
-      set net [get_nets -quiet -of_objects [get_ports -quiet $pin]]
-      if {[llength $net] != 1} {
-        error "no net found at port $pin"
-      }
-      set label "net ``[get_full_name $net]``"
+      set label "wire to port ``$pin``"
     } elseif {$pin eq $last && $master ne "in"} {
       set object [sta::find_pin $pin]
       if {$object eq "NULL" || [set net [$object net]] eq "NULL"} {
