@@ -14,6 +14,10 @@ The plan for functional ECO 1 (release 1.1, FEC parity over OA2 in FAS byte 5) w
 by reading it against the requirements, the plan and the specification of release 1.0. That review
 showed three faults, E1 to E3, and the ECO plan was fixed as the table gives.
 
+The plan for release 1.2 (hold-repair area and power recovery) was reviewed once, by reading it
+against the requirements, the plan, the released flow and the kit's Liberty. That review showed
+five faults, H1 to H5, and the plan was fixed as the table gives.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 7 33 22
@@ -227,3 +231,51 @@ showed three faults, E1 to E3, and the ECO plan was fixed as the table gives.
        adaptation of Annex C writes the LLM over the sixth FAS byte, so the sink restores OA2 before
        it decodes. The specification says that Annex C was not read.
      - None that can be run here. The README lists the premise as open until Annex C is checked.
+   * - H1
+     - A repair that picks one cell for all its ends takes the one with the most delay per area,
+       HB4xp67 at FF, and puts 0.102 um2 on ends that one BUFx2 fixes. At SS the same cell adds 75
+       to 100 ps to a functional path, and the hold repairs ran with no setup margin.
+     - high
+     - Release 1.2 frees the hold cells for hold repair alone and swaps each new cell down to the
+       smallest hold cell of smaller area that keeps its ends at the target. HB1xp67 is left out of
+       the repair itself and reached by the swap. Every hold repair keeps the setup bar of 100 ps,
+       the flow's 5 ps and the 5 ps extraction gap. The full detailed route ran with the hold
+       cells in every layout of release 1.2.
+     - The hold-cell count by cell type and shortfall (``scripts/hold_cells.py``) and setup at SS in
+       the sign-off of release 1.2 (run R09).
+   * - H2
+     - The dont-use list, the stitching and the repairs live in release 1.0's settings and stage
+       scripts, and make's content stamps would rebuild release 1.0 and release 1.1's ECO on a new
+       database, so their sign-offs would judge layouts that were never released.
+     - high
+     - The changes sit behind the release setting ``PNR_RELEASE``, whose default is release 1.0's
+       behaviour, or in release 1.2's own scripts and hook. ``make signoff`` compares release 1.0's
+       and 1.1's final DEFs with R07's (``94048b39...``) and R08's (``6caf2083...``) and fails on a
+       difference.
+     - ``make release-defs`` in ``make signoff``; both DEFs were rebuilt with the changed scripts and
+       matched (run R09).
+   * - H3
+     - The sign-off command reports no hold-cell figure, and half of release 1.1's hold cells is
+       worth about 0.4 mW, less than a new placement and tree move the total.
+     - medium
+     - The own check ``hold cells`` holds the count and the hold cells' own power at half of
+       release 1.1's. The sign-off goals keep cell area (release 1.1's less half of the hold
+       cells' area) and power no higher than release 1.1's.
+     - ``scripts/hold_cells.py`` in release 1.2's own checks; it fails on a baseline far below any
+       layout (own checks' self-test).
+   * - H4
+     - The pending list allows any row, so a missed goal gives SIGNOFF OPEN and exit 0, and release
+       1.2 would replace a signed-off release 1.1.
+     - high
+     - Release 1.2 replaces release 1.1 as the README's release and hand-off only after its
+       ``--release`` sign-off passes with its goals and frozen table.
+     - The release run of release 1.2 (run R09).
+   * - H5
+     - A new synthesis, placement and tree move every clocked port arc and the insertion; between
+       R06 and R07 the core insertion moved by 14 ps with the same RTL.
+     - medium
+     - core_clk, axi_clk and ser_clk insertion must stay within 10 ps of release 1.1's, the lane
+       table within its bars, and the integration guide says that the chip is timed again with
+       release 1.2's views.
+     - The clock report and lane table of release 1.2 against release 1.1's, in the record of
+       run R09.

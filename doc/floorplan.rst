@@ -82,7 +82,10 @@ Cells as placed are counted after global placement and its repair, scan flops in
 tap, fill, clock tree and hold buffers. Hold repair is counted separately, because it can add
 several buffers at each SRAM input and on short scan paths. ``scripts/cell_count.py``, which
 ``make place`` runs, counts 50,305 cells as placed at the frozen outline (run R07), and the
-final layout of that run holds 13,014 hold buffers and 891 clock tree cells besides.
+final layout of that run holds 13,014 hold buffers and 891 clock tree cells besides. Release 1.2
+counts 50,397 cells as placed and holds 2,406 hold cells in its final layout (run R09). Its left
+and bottom edge pins are placed from release 1.1's pin table, ``release/pins_release_1_1.csv``,
+because pin placement follows the netlist.
 
 Regions
 =======

@@ -14,12 +14,20 @@ black-box view document.
 Hand-off views
 ==============
 
-The current release is 1.1. ``make eco1`` applies functional ECO 1 to release 1.0's final
-database and writes every view of release 1.1 into ``build/eco1/handoff/``, and ``make handoff``
-writes release 1.0's into ``build/handoff/``. Each view is produced from its release's final
-database, so the views describe the same layout as the sign-off. The two releases have the same
-ports, pins, outline and PHY views, and differ only in 12 cells near FEC encoder 5 (see the run
-record of R08). ``make signoff`` then reads them back:
+The current release is 1.2. ``make release-1.2`` writes every view of release 1.2 into
+``build/release_1_2/handoff/``, ``make eco1`` writes release 1.1's into ``build/eco1/handoff/``, and
+``make handoff`` release 1.0's into ``build/handoff/``. Each view is produced from its release's final
+database, so the views describe the same layout as the sign-off. The three releases have the same
+ports, pins, outline and PHY views. Releases 1.1 and 1.2 have the same function; release 1.0
+differs from them only in the parity of codeword 5 of row 0 (see the interface document).
+
+Release 1.2 is a new placement, clock tree and routing of release 1.1's netlist with far less hold
+repair, so every clocked port arc and the clock insertion have moved. Time the chip again with
+release 1.2's views; do not reuse release 1.1's figures. The insertion of core_clk at SS is 13.4 ps
+later than in release 1.1, axi_clk 2.7 ps later and ser_clk 0.4 ps earlier (see the table below).
+The scan chains are ordered anew, and the tester's chain order is
+``build/release_1_2/handoff/otu4_tx_scan_chains.csv``, which the own scan check traces in the
+hand-off netlist. ``make signoff`` then reads the views back:
 
 * ``make handoff-check`` holds the abstract to the GDS (size, L outline, and every pin's layer,
   position and label), loads the SS, TT and FF timing views, holds the SS view's port timing
@@ -95,81 +103,82 @@ rests on the typical-only SRAM views`_.
      - limit
      - run
    * - core_clk insertion delay, pin to latest sink (SS, late; FF)
-     - 312.8 ps; 207.9 ps
+     - 326.2 ps; 212.0 ps
      - 350 ps
-     - R08
+     - R09
    * - axi_clk insertion delay, core_clk pin to latest sink (SS, late; FF)
-     - 308.9 ps; 184.8 ps
+     - 311.6 ps; 184.8 ps
      - 420 ps
-     - R08
+     - R09
    * - ser_clk insertion delay, pin to latest sink (SS, late; FF)
-     - 212.3 ps; 142.1 ps
+     - 211.9 ps; 138.6 ps
      - 350 ps
-     - R08
+     - R09
    * - scan_clk mean arrival at the registers in shift (SS; FF)
-     - 333.6 ps; 197.0 ps
+     - 343.0 ps (SS)
      -
-     - R08
+     - R09
    * - skew of core_clk, axi_clk, ser_clk (SS)
-     - 40.2, 11.3, 18.2 ps
+     - 42.8, 12.3, 21.0 ps
      - 80 ps
-     - R08
+     - R09
    * - axi_clk leaves against core_clk leaves, mean (SS)
-     - 12.3 ps later
+     - 6.9 ps later
      - 40 ps
-     - R08
+     - R09
    * - fwd_clk rising edge at its pin after the ser_clk edge at the pin, midway between early and late
-     - 343.3 to 353.1 ps (SS), 197.4 to 208.5 ps (FF)
+     - 347.0 to 350.0 ps (SS), 199.5 to 202.1 ps (FF)
      -
-     - R08
+     - R09
    * - per-lane spread of 40 data bits and fwd_clk, worst lane (SS; FF)
-     - 27.6 ps; 13.8 ps
+     - 28.5 ps; 14.3 ps
      - 60 ps
-     - R08
+     - R09
    * - lane-to-lane fwd_clk spread (SS; FF)
-     - 9.8 ps; 11.1 ps
+     - 2.9 ps; 2.6 ps
      - 200 ps
-     - R08
+     - R09
    * - PHY setup and hold margin at the pins, worst lane (SS)
-     - 335.8 and 403.7 ps
+     - 339.9 and 400.0 ps
      - 0 ps
-     - R08
+     - R09
    * - setup slack, func and shift (SS)
-     - +105.1 ps, +659.3 ps
+     - +149.2 ps, +795.7 ps
      - 0 ps
-     - R08
+     - R09
    * - hold slack, worst mode and corner (FF, both modes)
-     - +14.5 ps
+     - +12.7 ps (+12.3 ps in shift at TT)
      - 0 ps
-     - R08
+     - R09
    * - power at the typical corner, sustained workload
-     - 106.4 mW, of which the SRAMs are 80.4 mW: 28.4 mW from their typical views and the specification's assumed 52 mW
+     - 105.6 mW, of which the SRAMs are 80.4 mW: 28.4 mW from their typical views and the specification's assumed 52 mW
      -
-     - R08
+     - R09
    * - static IR drop, worst rail (VSS)
-     - 0.71% (4.95 mV)
+     - 0.72% (5.04 mV)
      - 3%
-     - R08
+     - R09
    * - supply pin shapes per net
      - 22 on M8, 22 on M9
      -
-     - R08
+     - R09
    * - scan chains
      - 8 chains of 1,972 to 1,973 flops, 3 lockup latches
      -
-     - R08
+     - R09
    * - cells as placed (scan flops included, taps excluded)
-     - 50,305
+     - 50,397
      -
-     - R07
+     - R09
    * - standard-cell area, utilization over the L (routed)
-     - 10,326 um2, 60.4%
+     - 9,448 um2, 58.4%
      -
-     - R08
+     - R09
 
 The insertion delays and skews come from ``scripts/clock_report.tcl``, the lane figures from
 ``scripts/lane_table.tcl``, the slacks, scan_clk arrival, power and IR drop from the sign-off, the
-cell count from ``scripts/cell_count.py``, and the scan figures from ``build/pnr/scan_chains.csv``.
+cell count from ``scripts/cell_count.py``, and the scan figures from
+``build/release_1_2/pnr/scan_chains.csv``.
 
 Placing the block
 =================

@@ -489,7 +489,10 @@ inputs. Every crossing is bounded by a maximum delay of 1.0 ns.
 There are two modes. In ``func`` the clocks above run. In ``shift``, ``test_mode`` switches every
 domain's clock root to scan_clk through a clock multiplexer and ``scan_en`` opens every clock gate.
 Eight scan chains of at most about 1,600 flops each are stitched by location after the first
-global placement, with a lockup latch wherever a chain changes domain. The divider flop, the reset
+global placement, with a lockup latch wherever a chain changes domain. In release 1.2 each chain is
+ordered again once the clock tree is built, inside each domain by clock leaf, and ends on the flop
+nearest its scan output; the order for the tester is the chain table of the hand-off. The
+divider flop, the reset
 synchronizers and the flops that are cleared asynchronously are not scanned. The kit's scan flops
 have no reset pin and only an inverted output, which the synchronous resets and the stitching
 allow for.

@@ -7,7 +7,7 @@ as placed in um2. Cells as placed are counted after global placement and its rep
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
 ``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
-``08_release_1_1.rst`` (R08).
+``08_release_1_1.rst`` (R08) and ``09_release_1_2.rst`` (R09).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,26 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - 0
      - 10,326
      - 50,305 and 12 ECO cells
+   * - R08, clean ``make signoff`` of ``07258c4``
+     - ``07258c4``
+     - clean clone, both releases rebuilt and signed off (PASS, PASS), own checks, hand-off checks,
+       path report; 2 h 41 min at 8 threads, one release after the other; final DEFs equal R07's
+       and R08's
+     - +105.1
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 10,326
+     - 50,305 and 12 ECO cells
+   * - R09 (release 1.2)
+     - ``6c022d9``
+     - full sign-off of release 1.2 with ``--release`` (PASS), own checks, hand-off checks,
+       path report; 2,406 hold cells against 13,014
+     - +149.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 9,448
+     - 50,397
