@@ -32,9 +32,15 @@ endif
 # Layout
 # Each layout script takes its netlist, constraints, output folder and thread count from the
 # environment. A stage is redone when the hash of its input database or of its scripts changes.
+# PNR_RELEASE gives the layout settings; release 1.3 takes release 1.2's.
+PNR_RELEASE ?= $(RELEASE)
 PNR_ENV = PNR_NETLIST=$(CURDIR)/$(SYN_NETLIST) PNR_SDC=$(CURDIR)/$(FUNC_SDC) PNR_OUT_DIR=$(CURDIR)/$(PNR_DIR) \
-  PNR_THREADS=$(THREADS) PNR_RELEASE=$(RELEASE) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks
+  PNR_THREADS=$(THREADS) PNR_RELEASE=$(PNR_RELEASE) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks
 PNR_RUN = $(PNR_ENV) $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+
+# A stage on another release's database: log file, script; the caller sets the folders
+stage_run = PNR_THREADS=$(THREADS) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks $(PNR_TOOL) -exit -no_splash -threads $(THREADS) \
+  -log $(1) $(2)
 PNR_COMMON = $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(wildcard tools/hooks/*.tcl)
 BACKEND_COMMON = $(PNR_COMMON) flow/backend_settings.tcl flow/hold_repair.tcl flow/stage_reports.tcl
 
