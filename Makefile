@@ -128,12 +128,12 @@ test:
 	echo "test: bench of functional ECO 1"; \
 	if $(MAKE) --no-print-directory eco1-test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures eco1-bench"; fi; \
-	echo "test: synthesis and placement of release 1.2"; \
+	echo "test: synthesis and placement of release 1.2, which release 1.3 keeps"; \
 	if $(MAKE) --no-print-directory release-1.2-place; then \
 	  passed=$$((passed + 1)); \
 	  for step in $(TEST_STEPS); do \
-	    echo "test: $$step of release 1.2"; \
-	    if $(R12_MAKE) $$step; then passed=$$((passed + 1)); \
+	    echo "test: $$step of release 1.3's placement"; \
+	    if $(R12_MAKE) SIGNOFF_CONFIG=$(R13_CONFIG) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	  done; \
 	else \
@@ -181,31 +181,48 @@ own-checks:
 
 # Full sign-off from a clean checkout
 # Releases 1.0 and 1.2 are laid out side by side, functional ECO 1 is applied to release 1.0's
-# final database as release 1.1, and the final layouts of releases 1.0 and 1.1 are compared with
-# the released ones. The three are signed off side by side, then the own checks, the hand-off views
-# read back and the worst paths are run on release 1.2's layout, reading its sign-off parasitics.
-# Every step runs, also after one has failed. signoff-1.0, signoff-1.1 and signoff-1.2 take one
-# release each. SIGNOFF_FLAGS can add --record or --release.
+# final database as release 1.1, release 1.3 takes release 1.2's final database, and the final
+# layouts of releases 1.0 to 1.2 are compared with the released ones. The four are signed off as
+# many at a time as the free memory holds, then the own checks, the hand-off views read back and the
+# worst paths are run on release 1.3's layout, reading its sign-off parasitics, and the scan timing
+# check is run on release 1.2's constraints, where it must fail. Every step runs, also after one
+# has failed. signoff-1.0 to signoff-1.3 take one release each. SIGNOFF_FLAGS can add --record or
+# --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
+# Peak resident memory of one sign-off run, in GB, with a margin (runs/runs.rst)
+SIGNOFF_PEAK_GB ?= 14
+SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG)
 .PHONY: signoff-1.0 signoff-1.1 signoff-builds
 
 signoff-builds:
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.2
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.3
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
 	$(MAKE) --no-print-directory release-defs || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.0.log 2>&1 & release_1_0=$$!; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.1.log 2>&1 & release_1_1=$$!; \
-	signoff run $(R12_CONFIG) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_1.2.log 2>&1 & release_1_2=$$!; \
-	wait $$release_1_0 || status=1; tail -n 3 $(BUILD)/signoff_1.0.log; \
-	wait $$release_1_1 || status=1; tail -n 3 $(BUILD)/signoff_1.1.log; \
-	wait $$release_1_2 || status=1; tail -n 3 $(BUILD)/signoff_1.2.log; \
-	$(R12_MAKE) own-checks || status=1; \
-	$(R12_MAKE) handoff-check || status=1; \
-	$(R12_MAKE) path-report || status=1; \
+	available=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
+	slots=$$((available / $(SIGNOFF_PEAK_GB))); \
+	[ $$slots -ge 1 ] || slots=1; \
+	echo "signoff: $$available GB free, $(SIGNOFF_PEAK_GB) GB for each run, $$slots at a time"; \
+	for run in $(SIGNOFF_RUNS); do \
+	  while [ $$(jobs -pr | wc -l) -ge $$slots ]; do wait -n || true; done; \
+	  release=$${run%%:*}; config=$${run#*:}; \
+	  echo "signoff: release $$release, $$config, $$(date +%H:%M:%S)"; \
+	  (signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$release.log 2>&1 && echo pass || echo fail) \
+	    > $(BUILD)/signoff_$$release.status & \
+	done; \
+	wait; \
+	for run in $(SIGNOFF_RUNS); do \
+	  release=$${run%%:*}; \
+	  echo "signoff: release $$release"; tail -n 3 $(BUILD)/signoff_$$release.log; \
+	  [ "$$(cat $(BUILD)/signoff_$$release.status)" = pass ] || status=1; \
+	done; \
+	$(R13_MAKE) own-checks || status=1; \
+	$(R13_MAKE) handoff-check || status=1; \
+	$(R13_MAKE) path-report || status=1; \
+	$(MAKE) --no-print-directory scan-timing-on-1.2 || status=1; \
 	exit $$status
 
 signoff-1.0: handoff
@@ -243,7 +260,8 @@ $(HANDOFF_VIEWS): $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_func_%.sdc
 
 # Hand-off netlist and constraints against the final layout, clock by clock
 HANDOFF_SDC_CHECK = python3 scripts/handoff_sdc_check.py --jobs $(THREADS) --handoff-dir $(abspath $(HANDOFF_DIR)) \
-  --layout $(abspath $(FINAL_DEF)) --signoff-parasitics $(abspath $(SIGNOFF_PARASITICS)) --out $(abspath $(OWN_DIR))/handoff_sdc
+  --layout $(abspath $(FINAL_DEF)) --signoff-parasitics $(abspath $(SIGNOFF_PARASITICS)) --out $(abspath $(OWN_DIR))/handoff_sdc \
+  --block-sdc func=$(abspath $(FUNC_SDC)) --block-sdc shift=$(abspath $(SHIFT_SDC))
 
 .PHONY: handoff-sdc-check
 handoff-sdc-check: $(HANDOFF_SDCS)
@@ -261,7 +279,8 @@ path-report:
 	for run in $(PATH_REPORT_RUNS); do \
 	  corner=$${run%:*}; mode=$${run#*:}; \
 	  echo "path report: $$corner $$mode"; \
-	  CORNER=$$corner MODE=$$mode LAYOUT=$(FINAL_DEF) PARASITICS_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
+	  sdc=$(abspath $(FUNC_SDC)); [ $$mode != shift ] || sdc=$(abspath $(SHIFT_SDC)); \
+	  CORNER=$$corner MODE=$$mode SDC=$$sdc LAYOUT=$(FINAL_DEF) PARASITICS_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
 	    REPORT_DIR=$(abspath $(OWN_DIR))/timing QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -threads 2 -exit scripts/worst_paths.tcl || failed=$$((failed + 1)); \
 	done; \
@@ -298,3 +317,4 @@ clean:
 	rm -rf $(SYN_DIR) $(PNR_DIR) $(EQ_DIR) $(HANDOFF_DIR)
 
 include release/release_1_2.mk
+include release/release_1_3.mk

@@ -164,6 +164,8 @@ def main():
                         help="hand-off constraints of a mode and corner; default: HANDOFF_DIR/otu4_tx_MODE_CORNER.sdc")
     parser.add_argument("--tolerance", type=float, default=1.0, help="largest slack difference, in ps")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--block-sdc", action="append", default=[], metavar="MODE=FILE",
+                        help="block constraints of a mode; default: constraints/otu4_tx_MODE.sdc")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "own_checks" / "handoff_sdc")
     args = parser.parse_args()
 
@@ -196,6 +198,11 @@ def main():
         return 1
 
     block_sdcs = {mode: ROOT / "constraints" / f"{TOP}_{mode}.sdc" for mode in args.modes}
+    for entry in args.block_sdc:
+        mode, _, path = entry.partition("=")
+        if mode not in block_sdcs or not path:
+            raise CannotRun(f"--block-sdc {entry}: give MODE=FILE for one of {' '.join(block_sdcs)}")
+        block_sdcs[mode] = Path(path)
     for path in [netlist, spef, args.layout, *block_sdcs.values()]:
         if not path.is_file():
             raise CannotRun(f"{path} not found")

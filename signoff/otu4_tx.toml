@@ -1,6 +1,6 @@
 # otu4_tx sign-off configuration, release 1.0
 
-include = ["signoff/otu4_tx.limits.toml", "signoff/otu4_tx_common.toml"]
+include = ["signoff/otu4_tx.limits.toml", "signoff/otu4_tx_common.toml", "signoff/otu4_tx_modes.toml"]
 design = "design.json"
 
 # Layout folder; another can be judged with -D layout=FOLDER

@@ -1,6 +1,6 @@
 # otu4_tx sign-off configuration, release 1.2 (hold-repair area and power recovery)
 
-include = ["signoff/otu4_tx.limits.toml", "signoff/otu4_tx_common.toml"]
+include = ["signoff/otu4_tx.limits.toml", "signoff/otu4_tx_common.toml", "signoff/otu4_tx_modes.toml"]
 design = "$eco/design.json"
 
 # Patched copy of functional ECO 1 and release 1.2's own layout

@@ -1,14 +1,5 @@
 # otu4_tx sign-off settings shared by every release
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/otu4_tx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/otu4_tx_shift.sdc"]
-
 # SRAMs
 [[macro]]
 name = "fakeram_256x128"

@@ -1,6 +1,6 @@
 # otu4_tx sign-off configuration, release 1.1 (functional ECO 1)
 
-include = ["signoff/otu4_tx.limits.toml", "signoff/otu4_tx_common.toml"]
+include = ["signoff/otu4_tx.limits.toml", "signoff/otu4_tx_common.toml", "signoff/otu4_tx_modes.toml"]
 design = "$eco/design.json"
 
 # Patched copy and layout of the ECO
