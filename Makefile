@@ -190,8 +190,8 @@ own-checks:
 # --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
-# Peak resident memory of one sign-off run, in GB, with a margin (runs/runs.rst)
-SIGNOFF_PEAK_GB ?= 14
+# Peak resident memory of one sign-off run in GB: the clean run of 9968d89 saw 16.7 to 21.6 (runs/runs.rst)
+SIGNOFF_PEAK_GB ?= 22
 SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG)
 .PHONY: signoff-1.0 signoff-1.1 signoff-builds
 

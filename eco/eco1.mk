@@ -46,10 +46,13 @@ ECO1_HANDOFF_FILES = $(ECO1_PNR)/final.def $(ECO1_PNR)/final.gds $(ECO1_PNR)/rou
 eco1-handoff: $(ECO1_PNR)/5_eco.odb
 	$(ECO1_MAKE) $(ECO1_HANDOFF_FILES)
 
-eco1: eco1-synth eco1-handoff $(ECO1_PNR)/eco1.png
+# The picture reads the final DEF, which the hand-off's own make writes, so it follows that make
+# even when make runs jobs side by side.
+eco1: eco1-synth eco1-handoff
+	$(MAKE) --no-print-directory $(ECO1_PNR)/eco1.png
 
 # Picture of the ECO's window for the run record
-$(ECO1_PNR)/eco1.png: $(ECO1_PNR)/5_eco.odb flow/eco1_picture.tcl
+$(ECO1_PNR)/eco1.png: $(ECO1_PNR)/5_eco.odb $(ECO1_PNR)/final.def flow/eco1_picture.tcl
 	PNR_OUT_DIR=$(CURDIR)/$(ECO1_PNR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco1_picture.tcl
 
 # Bench of the ECO, for every landing
