@@ -183,15 +183,16 @@ own-checks:
 # Releases 1.0 and 1.2 are laid out side by side, functional ECO 1 is applied to release 1.0's
 # final database as release 1.1, release 1.3 takes release 1.2's final database, and the final
 # layouts of releases 1.0 to 1.2 are compared with the released ones. The four are signed off as
-# many at a time as the free memory holds, then the own checks, the hand-off views read back and the
+# many at a time as the free memory holds, each started once SIGNOFF_PEAK_GB is free or after an
+# hour of waiting for it, then the own checks, the hand-off views read back and the
 # worst paths are run on release 1.3's layout, reading its sign-off parasitics, and the scan timing
 # check is run on release 1.2's constraints, where it must fail. Every step runs, also after one
 # has failed. signoff-1.0 to signoff-1.3 take one release each. SIGNOFF_FLAGS can add --record or
 # --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
-# Peak resident memory of one sign-off run in GB: the clean run of 9968d89 saw 16.7 to 21.6 (runs/runs.rst)
-SIGNOFF_PEAK_GB ?= 22
+# Peak resident memory of one sign-off run in GB: 24.2 for release 1.3's alone (runs/10_release_1_3.rst)
+SIGNOFF_PEAK_GB ?= 25
 SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG)
 .PHONY: signoff-1.0 signoff-1.1 signoff-builds
 
@@ -208,6 +209,9 @@ signoff:
 	echo "signoff: $$available GB free, $(SIGNOFF_PEAK_GB) GB for each run, $$slots at a time"; \
 	for run in $(SIGNOFF_RUNS); do \
 	  while [ $$(jobs -pr | wc -l) -ge $$slots ]; do wait -n || true; done; \
+	  waited=0; \
+	  while [ $$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo) -lt $(SIGNOFF_PEAK_GB) ] \
+	    && [ $$waited -lt 3600 ]; do sleep 30; waited=$$((waited + 30)); done; \
 	  release=$${run%%:*}; config=$${run#*:}; \
 	  echo "signoff: release $$release, $$config, $$(date +%H:%M:%S)"; \
 	  (signoff run $$config $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$release.log 2>&1 && echo pass || echo fail) \
@@ -219,9 +223,7 @@ signoff:
 	  echo "signoff: release $$release"; tail -n 3 $(BUILD)/signoff_$$release.log; \
 	  [ "$$(cat $(BUILD)/signoff_$$release.status)" = pass ] || status=1; \
 	done; \
-	$(R13_MAKE) own-checks || status=1; \
-	$(R13_MAKE) handoff-check || status=1; \
-	$(R13_MAKE) path-report || status=1; \
+	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory scan-timing-on-1.2 || status=1; \
 	exit $$status
 

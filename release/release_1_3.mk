@@ -11,7 +11,7 @@ R13_CONFIG := signoff/$(TOP)_1_3.toml
 R13_SIGNOFF_NAME := $(TOP)_1_3
 R13_SHIFT_SDC := constraints/$(TOP)_shift_1_3.sdc
 
-.PHONY: release-1.3 release-1.3-stage signoff-1.3 scan-timing scan-timing-on-1.2
+.PHONY: release-1.3 release-1.3-stage signoff-1.3 checks-1.3 scan-timing scan-timing-on-1.2
 
 # Every rule of release 1.0, on release 1.3's folders and shift constraints; the stage database is
 # taken as built, so that nothing before it is remade there
@@ -65,9 +65,15 @@ scan-timing-on-1.2:
 	else echo "scan timing: exit $$status on release 1.2's shift constraints, not the failure expected"; exit 1; fi
 
 # Sign-off of release 1.3 with its checks
+# checks-1.3 runs the checks alone, on the parasitics of release 1.3's last sign-off.
 signoff-1.3: release-1.3
 	@status=0; \
 	signoff run $(R13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory checks-1.3 || status=1; \
+	exit $$status
+
+checks-1.3:
+	@status=0; \
 	$(R13_MAKE) own-checks || status=1; \
 	$(R13_MAKE) handoff-check || status=1; \
 	$(R13_MAKE) path-report || status=1; \

@@ -30,12 +30,15 @@ gds = "$layout/final.gds"
 committed = "views/phy_tx_lanes.*"
 built = "build/release_1_3/handoff/phy_tx_lanes.*"
 
-# Frozen against release 1.2's final layout
-# Release 1.3 changes only the shift constraints and adds no cell, so every cell, connection,
-# place and wire of release 1.2 is kept.
+# Frozen against release 1.2's final netlist
+# Release 1.3 changes only the shift constraints and adds no cell. Its final DEF is release 1.2's,
+# byte for byte, and the frozen check refuses a start layout equal to the final one ("frozen.start
+# is the final layout itself"), so it starts from release 1.2's final netlist and keeps the ports,
+# every cell and connection and the clock tree. make release-defs holds the final DEF to release
+# 1.2's released one (R09), which keeps the placement, pins, pin order, outline and wires.
 [frozen]
-start = "build/release_1_2/pnr/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/release_1_2/handoff/otu4_tx.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 
 # Goals of release 1.3, from release 1.2's sign-off (run R09)
 # Release 1.2 has 9,448.3 um2 of cells and draws 105.600 mW at the workload; release 1.3 stays
