@@ -27,6 +27,20 @@ otu4_tx_1_2,setup_slack_ns,0.149166
 otu4_tx_1_2,synth_cells,45789
 otu4_tx_1_2,timed_endpoints,68506
 otu4_tx_1_2,wire_length_um,584421
+otu4_tx_1_3,bench_line_mbps,111810
+otu4_tx_1_3,cell_area_um2,9448.29
+otu4_tx_1_3,core_area_um2,54419.6
+otu4_tx_1_3,die_area_um2,56453.8
+otu4_tx_1_3,excepted_endpoints,436
+otu4_tx_1_3,exceptions,11
+otu4_tx_1_3,hold_slack_ns,0.012274
+otu4_tx_1_3,max_delays_ns,1
+otu4_tx_1_3,period_ns,1
+otu4_tx_1_3,power_mw,105.6
+otu4_tx_1_3,setup_slack_ns,0.149166
+otu4_tx_1_3,synth_cells,45789
+otu4_tx_1_3,timed_endpoints,84346
+otu4_tx_1_3,wire_length_um,584421
 otu4_tx_eco1,bench_line_mbps,111810
 otu4_tx_eco1,cell_area_um2,10326.2
 otu4_tx_eco1,core_area_um2,54419.6
