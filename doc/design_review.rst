@@ -18,6 +18,10 @@ The plan for release 1.2 (hold-repair area and power recovery) was reviewed once
 against the requirements, the plan, the released flow and the kit's Liberty. That review showed
 five faults, H1 to H5, and the plan was fixed as the table gives.
 
+The plan for release 1.3 (scan timing in shift and capture) was reviewed once, by working the
+shift and capture cases through it with the kit's Liberty and small timing queries. That review
+showed three faults, S1 to S3, and the plan was fixed as the table gives.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 7 33 22
@@ -279,3 +283,41 @@ five faults, H1 to H5, and the plan was fixed as the table gives.
        release 1.2's views.
      - The clock report and lane table of release 1.2 against release 1.1's, in the record of
        run R09.
+   * - S1
+     - The plan took the skew between domains in a capture cycle from the functional insertion
+       (ser_clk leaves at 212 ps, core_clk at 326 ps at SS) and put a delay on the scan_clk input
+       of the ser_clk root's multiplexer. scan_clk reaches that multiplexer over a buffer and about
+       180 um of wire, so the test skew is about 23 ps at SS and none at FF. A root delay sized from
+       the functional figures would make the ser leaves about 68 ps late at FF, and a core-to-ser
+       end with no logic between, such as a write pointer into its synchronizer's first stage,
+       would miss hold by about 39 ps.
+     - high
+     - The scan_clk arrival at each domain's registers is measured in a shift session before any
+       fix, and a miss is fixed by hold cells on the ends that miss, not by a delay on a clock
+       root. On release 1.2's layout nothing missed at SS or FF, so no cell was added and no clock
+       root or tree changed.
+     - The scan_clk arrival per domain and the misses by class, before and after, in the record of
+       run R10. None missed, so no fix was needed.
+   * - S2
+     - Moving the constant from the ``scan_en`` port to each flop's SE pin would leave the
+       ``scan_en`` edges at about 15,800 SE pins untimed in every mode and gain nothing, since D and
+       SI are both checked whatever SE is.
+     - medium
+     - ``scan_en`` gets no case analysis in shift and is timed as a data input on scan_clk, with
+       2.0 ns maximum and 0 ps minimum input delay, into the SE pin of every scan flop and clock
+       gate. One shift mode then times the shift cycles and the capture cycle, and no third mode is
+       added.
+     - The own check ``scan timing`` (``scripts/scan_timing.py``), which also counts the SE checks,
+       and the shift timing in the sign-off of release 1.3 (run R10).
+   * - S3
+     - On release 1.2's shift constraints the sign-off's ``constrained`` check passed, with no
+       unconstrained endpoint and no register clock pin without a clock in shift, and it listed all
+       15,783 SI pins as timed. Its slack check passed too, with shift hold at FF +12.7 ps. A pending
+       row for the ``constrained`` check would stand under a check that passes once the constraints
+       are right, while a release sign-off allows nothing open.
+     - medium
+     - The count is the project's own check ``scan timing`` in ``make signoff``, seen to fail on
+       release 1.2's shift constraints, and it stands in the pending list only while it fails. The
+       record of run R10 says what the ``constrained`` check reported.
+     - ``make scan-timing-on-1.2``, which passes only when the count fails on release 1.2's shift
+       constraints, and the record of run R10.

@@ -14,20 +14,24 @@ black-box view document.
 Hand-off views
 ==============
 
-The current release is 1.2. ``make release-1.2`` writes every view of release 1.2 into
-``build/release_1_2/handoff/``, ``make eco1`` writes release 1.1's into ``build/eco1/handoff/``, and
-``make handoff`` release 1.0's into ``build/handoff/``. Each view is produced from its release's final
-database, so the views describe the same layout as the sign-off. The three releases have the same
-ports, pins, outline and PHY views. Releases 1.1 and 1.2 have the same function; release 1.0
+The current release is 1.3. ``make release-1.3`` writes every view of release 1.3 into
+``build/release_1_3/handoff/``, ``make release-1.2`` release 1.2's into
+``build/release_1_2/handoff/``, ``make eco1`` release 1.1's into ``build/eco1/handoff/``, and ``make
+handoff`` release 1.0's into ``build/handoff/``. Each view is produced from its release's final
+database, so the views describe the same layout as the sign-off. The four releases have the same
+ports, pins, outline and PHY views. Releases 1.1 to 1.3 have the same function; release 1.0
 differs from them only in the parity of codeword 5 of row 0 (see the interface document).
 
-Release 1.2 is a new placement, clock tree and routing of release 1.1's netlist with far less hold
-repair, so every clocked port arc and the clock insertion have moved. Time the chip again with
-release 1.2's views; do not reuse release 1.1's figures. The insertion of core_clk at SS is 13.4 ps
-later than in release 1.1, axi_clk 2.7 ps later and ser_clk 0.4 ps earlier (see the table below).
-The scan chains are ordered anew, and the tester's chain order is
-``build/release_1_2/handoff/otu4_tx_scan_chains.csv``, which the own scan check traces in the
-hand-off netlist. ``make signoff`` then reads the views back:
+Release 1.3 is release 1.2's layout, unchanged, with shift constraints that also time the capture
+cycle and ``scan_en`` (see Scan). Its netlist, abstract, GDS, SPEF, timing views and functional
+constraints equal release 1.2's; its shift constraints are new, so time the chip's test mode with
+release 1.3's. Release 1.2 is a new placement, clock tree and routing of release 1.1's netlist with
+far less hold repair, so every clocked port arc and the clock insertion moved against release 1.1.
+If you timed the chip with release 1.1's views, time it again with release 1.3's. The insertion of
+core_clk at SS is 13.4 ps later than in release 1.1, axi_clk 2.7 ps later and ser_clk 0.4 ps
+earlier (see the table below). Release 1.2 ordered the scan chains anew, and the tester's chain
+order is ``build/release_1_3/handoff/otu4_tx_scan_chains.csv`` (the same as release 1.2's), which
+the own scan check traces in the hand-off netlist. ``make signoff`` then reads the views back:
 
 * ``make handoff-check`` holds the abstract to the GDS (size, L outline, and every pin's layer,
   position and label), loads the SS, TT and FF timing views, holds the SS view's port timing
@@ -92,7 +96,8 @@ Figures of the delivered layout
 Every figure that this guide gives from a layout is in this table, with the run it comes from.
 Timing is at SS (0.63 V, 100 C) with 5% OCV, hold at FF as well, on the parasitics that the
 sign-off extracts. The figures that involve the SRAMs are estimates, as described under `What
-rests on the typical-only SRAM views`_.
+rests on the typical-only SRAM views`_. Release 1.3 has release 1.2's layout, and its sign-off
+(run R10) and own checks gave the same figures as run R09's for every row of the table.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -268,7 +273,7 @@ Clocks
    * - ``scan_clk``
      - 100 MHz
      - bottom edge
-     - the tester, in scan shift only. Unused in functional mode.
+     - the tester, in scan shift and capture. Unused in functional mode.
 
 The lane window assumes a 50% duty cycle of ser_clk. A duty-cycle error moves the fwd_clk edge
 against the data and comes off the PHY margins. The block's constraints allow 30 ps of
@@ -402,9 +407,10 @@ drive each input at least as strongly and keep each output's load within 10 fF.
 In shift mode every data port, scan and functional, is timed on scan_clk with 2.0 ns input and
 output delays (minimum 0 ps) of the 10 ns period, so that a tester can drive and strobe all of
 them. The scan ports keep their functional budgets as well, because the chains begin and end at
-them like any other core_clk path. The hand-off constraints hold these budgets as the timer read
-them on the final layout, each against the block register that stands nearest the mean clock
-arrival.
+them like any other core_clk path. From release 1.3 ``scan_en`` takes the same 2.0 ns and 0 ps
+budget into the SE pin of every scan flop and clock gate. The hand-off constraints hold these
+budgets as the timer read them on the final layout, each against the block register that stands
+nearest the mean clock arrival.
 
 Scan
 ====
@@ -442,8 +448,16 @@ next flop's SI, so a chain inverts at every flop. Take each chain's polarity and
 netlist. ``build/pnr/scan_chains.csv`` lists every chain member with its position and clock
 domain. The chain lengths and the number of lockup latches are in the figures table.
 
-The constraints time shift only. A capture cycle, with ``test_mode`` at 1 and ``scan_en`` at 0,
-runs every domain on scan_clk through paths that no mode of the block times.
+To capture, hold ``test_mode`` at 1, take ``scan_en`` low and give one scan_clk pulse, which the
+three clock multiplexers put on every clock root. Release 1.3's shift constraints time the shift
+cycles and the capture cycle between them in the one ``shift`` mode. ``scan_en`` is not held
+constant there, so every clock gate passes scan_clk, and the mode times the SI, D and SE pins of
+every scan flop, the ENA and SE pins of every clock gate and the D pin of each lockup latch.
+Release 1.3 is release 1.2's layout unchanged, so only its shift constraints are new. Time the
+chip's test mode with release 1.3's views and its hand-off constraints ``otu4_tx_shift_SS.sdc``,
+``otu4_tx_shift_FF.sdc`` and ``otu4_tx_shift_TT.sdc``, which ``make release-1.3`` writes into
+``build/release_1_3/handoff/``. Earlier releases' shift constraints leave part of the block
+untimed (see `Open items`_).
 
 What rests on the typical-only SRAM views
 =========================================
@@ -478,8 +492,9 @@ Open items
   layering of ITU-T G.709, and Annex C was not read to confirm it (design specification, FEC).
 * Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because
   the design has 15,800 flops.
-* Scan capture is not constrained: no mode times a capture cycle with ``test_mode`` at 1 and
-  ``scan_en`` at 0.
+* The shift constraints of releases 1.0 to 1.2 hold ``scan_en`` at 1, which leaves the flops
+  behind the clock gates and every SE pin untimed. Release 1.3 times them, and the
+  capture cycle with them.
 * The abstract obstructs the Pad layer over the whole L.
 * The timing views agree with the block within 5% of the delays that each figure is built from.
   142 of the 801 input setup and hold figures differ from the block's by more than 5% of their own

@@ -476,7 +476,7 @@ Clocks and modes
    * - scan_clk
      - port
      - 10 ns
-     - shift mode only
+     - the shift and capture cycles of the ``shift`` mode
 
 The divider flop is clocked from the core_clk root outside the balanced tree, so that the axi_clk
 leaves end within 40 ps of the core_clk leaves and axi_clk's insertion delay stays within 420 ps.
@@ -487,7 +487,14 @@ underrun flags from ser_clk to core_clk through two-stage synchronizers, and the
 inputs. Every crossing is bounded by a maximum delay of 1.0 ns.
 
 There are two modes. In ``func`` the clocks above run. In ``shift``, ``test_mode`` switches every
-domain's clock root to scan_clk through a clock multiplexer and ``scan_en`` opens every clock gate.
+domain's clock root to scan_clk through a clock multiplexer. ``scan_en`` at 1 selects the scan
+inputs and opens every clock gate, and at 0 the flops take their functional inputs in a capture
+cycle. In release 1.3 the ``shift`` mode times the shift cycles and the capture cycle between them.
+``scan_en`` is not held constant there, so every clock gate passes scan_clk, and it is timed at the
+SE pin of every scan flop and clock gate. Releases 1.0 to 1.2 held ``scan_en`` at 1 in shift. That
+constant disables the rising-edge arc of the kit's clock gate, which left the flops behind the
+clock gates untimed in shift, and the SE pins were timed in no mode.
+
 Eight scan chains of at most about 1,600 flops each are stitched by location after the first
 global placement, with a lockup latch wherever a chain changes domain. In release 1.2 each chain is
 ordered again once the clock tree is built, inside each domain by clock leaf, and ends on the flop
