@@ -191,8 +191,8 @@ own-checks:
 # --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
-# Peak resident memory of one sign-off run in GB: release 1.3's reached 24.2 and 25.5 (runs/10_release_1_3.rst)
-SIGNOFF_PEAK_GB ?= 26
+# Peak resident memory of one sign-off run in GB: 28.4 for release 1.1's in the clean run of cad1edd (runs/10_release_1_3.rst)
+SIGNOFF_PEAK_GB ?= 29
 SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG)
 .PHONY: signoff-1.0 signoff-1.1 signoff-builds
 
