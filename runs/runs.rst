@@ -7,7 +7,7 @@ as placed in um2. Cells as placed are counted after global placement and its rep
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
 ``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
-``08_release_1_1.rst`` (R08) and ``09_release_1_2.rst`` (R09).
+``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09) and ``10_release_1_3.rst`` (R10).
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,47 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - ``6c022d9``
      - full sign-off of release 1.2 with ``--release`` (PASS), own checks, hand-off checks,
        path report; 2,406 hold cells against 13,014
+     - +149.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 9,448
+     - 50,397
+   * - clean ``make signoff`` of ``9968d89``
+     - ``9968d89``
+     - clean clone, empty HOME, 8 threads: releases 1.0 to 1.2 laid out in 23 minutes, release
+       1.0's and 1.1's final DEFs equal to R07's and R08's; FAILED: release 1.1's ECO picture ran
+       before its final DEF under ``make -j 2``, and the three sign-offs side by side were killed
+       by the kernel 13 to 18 minutes in, when the 48 GB machine ran out (peak 48.3 GB in use;
+       16.7, 21.6 and 16.7 GB in the three runs' process trees); stopped after 46 minutes.
+       Fixed in ``db18fcf``
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 9,448
+     - 50,397
+   * - R10 (release 1.3)
+     - ``cad1edd``
+     - full sign-off of release 1.3 with ``--release`` (PASS, 31 checks), own checks, hand-off
+       checks, path report; release 1.2's layout under the shift and capture constraints, final
+       DEF equal to R09's; 25.5 GB peak in the run's process tree. A first run on ``d296a43``
+       failed ``frozen`` and ``record``
+     - +149.2
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 9,448
+     - 50,397
+   * - clean ``make signoff`` of ``cad1edd``
+     - ``cad1edd``
+     - clean clone, empty HOME, 8 threads, 3 h 14 min: four layouts rebuilt, final DEFs of releases
+       1.0 to 1.2 equal to the released ones and 1.3's to R09's; four sign-offs one at a time, all
+       PASS; release 1.3's own checks 15 of 15, hand-off checks 3 of 3, path report 4 of 4; peak 24.7 to
+       28.4 GB a sign-off, 34.9 GB on the machine
      - +149.2
      - 0
      - +12.3

@@ -11,26 +11,29 @@ quad.
 
 ![Routed layout of run R09 by unit](doc/layout.png)
 
-Routed layout of release 1.2 (run R09), standard cells coloured by unit: red ODU4 ingress, yellow row buffer,
-orange frame sequencer and overhead insertion, green FEC and scrambler, magenta lane distributor,
-cyan lane banks, pink lane FIFOs and transmitters, blue AXI registers. Logic cells that synthesis
-named by number take the unit of the nearest register or SRAM that they feed. The ten SRAMs are
-named, clock trees, reset synchronizers and scan lockup latches are left grey, and the hatched
-notch at the top right belongs to the SerDes TX block (`make picture`).
+Routed layout of releases 1.2 and 1.3, which share it (run R09), standard cells coloured by unit:
+red ODU4 ingress, yellow row buffer, orange frame sequencer and overhead insertion, green FEC and
+scrambler, magenta lane distributor, cyan lane banks, pink lane FIFOs and transmitters, blue AXI
+registers. Logic cells that synthesis named by number take the unit of the nearest register or SRAM
+that they feed. The ten SRAMs are named, clock trees, reset synchronizers and scan lockup latches
+are left grey, and the hatched notch at the top right belongs to the SerDes TX block (`make
+picture`).
 
 ## Targets and measured results
 
-Every figure is from run R09 (`runs/09_release_1_2.rst`), the sign-off of release 1.2 on the
-layout of commit `9a17baf` whose figures commit `6c022d9` records, at SS 0.63 V 100 C with 5% OCV
-for setup and at FF for hold, on the parasitics that the sign-off extracts. `signoff run
-signoff/otu4_tx_1_2.toml --release` on `6c022d9` gave `SIGNOFF PASS` (31 checks passed,
-nothing pending), with its goals and frozen table; the own checks, `make handoff-check` and
-`make path-report` passed on its layout. Release 1.2 is the release and hand-off.
+Every figure is from run R10 (`runs/10_release_1_3.rst`), the sign-off of release 1.3 on commit
+`cad1edd`, at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold, on the parasitics that
+the sign-off extracts. `signoff run signoff/otu4_tx_1_3.toml --release` on `cad1edd` gave
+`SIGNOFF PASS` (31 checks passed, nothing pending), with its goals and frozen table; the own
+checks, `make handoff-check` and `make path-report` passed on its layout. Release 1.3 is the
+release and hand-off. It is release 1.2's layout, unchanged, with shift constraints that also time
+the capture cycle and `scan_en`, so the layout figures equal run R09's.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
-| core_clk, ser_clk, axi_clk periods | 1.000, 1.431, 2.000 ns | met, setup slack +149.2 ps (func), +795.7 ps (shift) | sign-off `slack` |
-| hold, every mode and corner | 0 ps, and the flow's 10 ps margin | +12.3 ps (shift, TT), +12.7 ps (FF, both modes) | sign-off `slack` |
+| core_clk, ser_clk, axi_clk periods | 1.000, 1.431, 2.000 ns | met, setup slack +149.2 ps (func), +4,497.4 ps (shift) | sign-off `slack` |
+| hold, every mode and corner | 0 ps, and the flow's 10 ps margin | +12.3 ps (shift, TT), +12.7 ps (FF, both modes), +13.2 ps (shift, SS) | sign-off `slack` |
+| scan ends timed in shift: chain members, lockup latches, clock gates | every one, at SS and FF | 15,783, 3 and 57 of 15,783, 3 and 57 | `scripts/scan_timing.py` (own check) |
 | skew per domain | 80 ps | core 42.8, axi 12.3, ser 21.0 ps (SS) | `scripts/clock_report.tcl` |
 | insertion delay | 350 ps core and ser, 420 ps axi | core 326.2, ser 211.9, axi 311.6 ps (SS, late) | `scripts/clock_report.tcl` |
 | axi_clk leaves against core_clk leaves | 40 ps | 6.9 ps (SS) | `scripts/clock_report.tcl` |
@@ -46,12 +49,99 @@ nothing pending), with its goals and frozen table; the own checks, `make handoff
 | DRC, LVS, routing | no violation | 0 | sign-off `drc`, `lvs`, `routing` |
 | coverage, lines and branches | 90% | 99.9%, 99.2% | sign-off `coverage` |
 | mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | sign-off `mutants` |
-| release 1.2 goals: cell area, power | at most 9,812.8 um2, 106.448 mW | 9,448.3 um2, 105.6 mW | sign-off `goals` |
+| release 1.3 goals: cell area, power | at most 9,495.5 um2, 106.128 mW | 9,448.3 um2, 105.6 mW | sign-off `goals` |
 | hold cells against release 1.1's 13,014 and 0.823 mW | at most half | 2,406, 0.130 mW | `scripts/hold_cells.py` (own check) |
-| frozen against release 1.1: ports, pins, pin order, outline | no change | none | sign-off `frozen` |
+| frozen against release 1.2: ports, netlist, clock tree, placement, cells and fill, pins, pin order, outline | no change | none | sign-off `frozen` |
+| functional insertion against release 1.2's | within 2 ps | 0.0 ps: core 326.2, axi 311.6, ser 211.9 ps (SS), as release 1.2's | `scripts/clock_report.tcl` |
 
 The per-lane table for the PHY owner is `doc/lane_table.rst`, and the integrator's guide is
 `doc/integration.rst`.
+
+## Release 1.3
+
+Release 1.3 closes a hole in the shift timing of releases 1.0 to 1.2. Their shift constraints
+hold `scan_en` at 1 by case analysis. At a clock gate's SE pin that constant disables the kit's
+rising CLK to GCLK arc, so the 8,960 flops behind the 57 clock gates got no rising scan_clk edge,
+and nothing that they launch or capture was timed in shift, nor any SE pin in any mode. Release
+1.3's shift constraints (`constraints/otu4_tx_shift_1_3.sdc`) leave `scan_en` free and time it
+from the port into every SE pin with the scan budget of 2.0 ns and 0 ps, so one `shift` mode
+times the shift cycles and the capture cycle at SI, D and SE of every flop, ENA and SE of every
+gate and D of each lockup latch.
+
+On release 1.2's layout the new constraints showed no setup or hold miss at SS or FF in any class,
+so release 1.3 is that layout unchanged: `flow/release_1_3.tcl` times release 1.2's final database
+in both modes, stops on any miss, and writes it as release 1.3's stage, and its final DEF equals
+release 1.2's (`e5c7ec56...`). No cell, clock root or tree changed. The hand-off shift constraints
+are written anew from the new mode, and the other views equal release 1.2's. The own check
+`scan timing` (`scripts/scan_timing.py`) counts every chain member, lockup latch and clock gate
+with a rising scan_clk and setup and hold checks at its scan pins at SS and FF. It fails on release
+1.2's constraints (6,823 of 15,783 chain members with a rising edge, no SE pin timed) and passes
+on release 1.3's. The sign-off's own `constrained` check had passed release 1.2's shift mode.
+
+Release 1.3's sign-off configuration is `signoff/otu4_tx_1_3.toml`, with the locked limits, its
+own two modes, a frozen table that keeps every cell, connection, place and wire of release 1.2,
+and goals of hold at least 10 ps, setup at least 100 ps, cell area at most 9,495.5 um2 and power
+at most 106.128 mW. The release commit is `cad1edd`, and `signoff run signoff/otu4_tx_1_3.toml
+--release` on it gave `SIGNOFF PASS` (run R10).
+
+To build and sign off each release:
+
+- Release 1.3: `make release-1.3` builds release 1.2 if needed, runs release 1.3's stage and writes
+  the final database and every hand-off view in `build/release_1_3/`, and `make signoff-1.3` signs
+  it off and runs the own checks, hand-off checks and path report on its layout.
+- Release 1.2: `make release-1.2` and `make signoff-1.2`, in `build/release_1_2/`. Its release run
+  is R09 on commit `6c022d9` (final DEF sha256 `e5c7ec56...`).
+- Release 1.1: `make eco1` and `make signoff-1.1`, in `build/eco1/`. Its release run is R08 on
+  commit `03641be` (final DEF sha256 `6caf2083...`).
+- Release 1.0: `make handoff` and `make signoff-1.0`, in `build/handoff/`. Its release run is R07
+  on commit `e41568d` (final DEF sha256 `94048b39...`).
+- `make signoff` does all four from a clean checkout: releases 1.0 and 1.2 laid out side by side,
+  release 1.1's ECO and release 1.3's stage, the final DEFs of releases 1.0 to 1.2 compared with
+  the released ones and release 1.3's with release 1.2's (`make release-defs`), the four
+  sign-offs as many at a time as the free memory holds at 29 GB each (one at a time on a machine
+  of 48 GB), then the own checks, `make handoff-check` and `make path-report` on release 1.3 and
+  `make scan-timing-on-1.2`.
+
+Open, missed or estimated, as the run records say:
+
+- The last clean `make signoff` is of the release commit `cad1edd`: 3 h 14 min from a fresh clone
+  with an empty HOME, all four layouts rebuilt with the released DEFs, all four sign-offs
+  `SIGNOFF PASS` one at a time, release 1.3's own checks 15 of 15, hand-off checks 3 of 3, path
+  report 4 of 4, and the scan timing check failing on release 1.2's constraints as it must. Its
+  sign-offs reached 24.7 to 28.4 GB each; `make signoff` now takes 29 GB a run. The clean run of
+  `9968d89` had failed, and its failures are fixed (`runs/10_release_1_3.rst`).
+- core_clk insertion at SS is 326.2 ps in releases 1.2 and 1.3, 13.4 ps later than release 1.1's
+  312.8 ps, against the bar of 10 ps that the plan's review set for release 1.2 (H5); the
+  specification's 350 ps holds. The tree was built anew on release 1.2's placement, and its
+  latest sink is behind a lane bank's clock gate. It stands in `signoff/pending`.
+- Hold in sign-off is +12.3 ps (shift, TT) and +12.7 ps at FF, as in release 1.2, against release 1.1's +14.5 ps; the 10 ps margin and the goal hold,
+  with less room than before.
+- scan_clk reaches axi_clk's leaves 92 ps after core_clk's at SS (17 ps at FF), because the AXI
+  clock multiplexer's scan input is reached over more buffers than core_clk's. The 5 core-to-axi
+  ends keep +17.3 ps of hold at SS, and the chain crossings pass through lockup latches.
+- The FEC order of release 1.1 rests on the layering of ITU-T G.709: the OTU4 frame with its FEC
+  is complete before the multilane adaptation of Annex C writes the LLM over FAS byte 5, so the
+  sink restores OA2 before it decodes. Annex C was not available here, and the premise stays open
+  until it is read. If Annex C puts the LLM in before the FEC, release 1.0's order was right.
+- The ECO's bench covers ODU-AIS and FAS-error frames at LLM 0 and at other LLM values, not at 40
+  or 239, which come only once every 240 frames. No mutant fell on the ECO's new gates.
+- Timing through the SRAMs and their power rest on the kit's typical-only abstract views, derated
+  by 10%, and on the specification's assumed 6 and 5 mW per macro, so those figures are estimates.
+- The sign-off DRC draws a fifth of the die's 576 windows a run; each release's runs drew their
+  own sample, all clean. The other windows were not checked. Release 1.1's ECO touches 7
+  windows, of which run R08's sample drew 4; a further run with `--seed 3` on release 1.1 drew
+  the other 3, clean. Release 1.3 adds no cell, so it has no ECO window.
+- The timing views agree with the block within 5% of the delays that each figure is built from;
+  for release 1.0, 142 of the 801 input setup and hold figures differed by more than 5% of their
+  own value, by at most 12 ps.
+- IR drop is fed over the block's own M9 pins with ideal supplies; the chip's bump plan is not
+  known here.
+- Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because the
+  design has 15,800 flops (review finding L4).
+- CI's equivalence covers the placed netlist, before the chains are ordered again after the clock
+  tree; the final chains are covered by the sign-off's `equiv`, `rtl` and `gatesim` checks.
+- Two surviving mutants are equivalent and two change nothing a port can show
+  (`doc/design_review.rst`).
 
 ## Release 1.2
 
@@ -82,63 +172,9 @@ and setup at least 100 ps. The own `hold cells` check holds the count and the ho
 at half of release 1.1's.
 
 The release commit is `6c022d9`, and `signoff run signoff/otu4_tx_1_2.toml --release` on it gave
-`SIGNOFF PASS` (run R09). Later commits change only documents, report scripts and the pending
-list.
-
-To build and sign off each release:
-
-- Release 1.2: `make release-1.2` builds the patched copy's synthesis if needed and release 1.2's
-  layout, views, picture and chain table in `build/release_1_2/`, and `make signoff-1.2` signs it
-  off and runs the own checks, hand-off checks and path report on its layout.
-- Release 1.1: `make eco1` builds release 1.0's layout if needed, the patched copy, its synthesis,
-  the ECO and the views in `build/eco1/handoff/`, and `make signoff-1.1` signs it off and runs the
-  own checks, hand-off checks and path report on its layout. Its release run is R08 on commit
-  `03641be` (final DEF sha256 `6caf2083...`).
-- Release 1.0: `make handoff` builds it from the frozen RTL into `build/handoff/`, and `make
-  signoff-1.0` signs it off with `signoff/otu4_tx.toml`. Its release run is R07 on commit
-  `e41568d` (final DEF sha256 `94048b39...`).
-- `make signoff` does all three: releases 1.0 and 1.2 laid out side by side, release 1.1's ECO,
-  both released DEFs compared, the three sign-offs side by side, and the checks on release 1.2.
-
-Open, missed or estimated, as the run records say:
-
-- core_clk insertion at SS is 326.2 ps, 13.4 ps later than release 1.1's 312.8 ps, against the
-  bar of 10 ps that the plan's review set for release 1.2 (H5); the specification's 350 ps holds.
-  The tree is built anew on a new placement, and its latest sink is behind a lane bank's clock
-  gate. axi_clk (+2.7 ps) and ser_clk (-0.4 ps) are within the bar. It stands in `signoff/pending`.
-- Hold in sign-off is +12.3 ps (shift, TT) and +12.7 ps at FF, against release 1.1's +14.5 ps; the
-  10 ps margin and the goal hold, with less room than before.
-- The last clean `make signoff` that ran to its end is of commit `07258c4` (release 1.1 as
-  released): 2 h 41 min, both releases `SIGNOFF PASS`, both final DEFs equal to R07's and R08's,
-  own checks, hand-off checks and path report passing. A clean `make signoff` of the three
-  releases (commit `f8a4be3`, the same layout scripts as the release) rebuilt all three layouts in
-  31 minutes with release 1.0's and 1.1's DEFs equal to the released ones and release 1.2's equal
-  to R09's (`e5c7ec56...`), but its three sign-offs were stopped after 14 minutes: beside a fourth
-  sign-off of R09 the machine ran out of memory. No clean run of the three sign-offs side by side
-  has finished, so its time is not known.
-- The sign-off's shift mode times no hop behind a clock gate, because scan_en opens the gates by
-  case analysis and the kit's gate keeps only falling-edge arcs; the scan inputs' hold checks are
-  met in the functional mode, where they carry no condition on the scan enable. The scan shift
-  simulation runs every chain of the final netlist.
-- The FEC order of release 1.1 rests on the layering of ITU-T G.709: the OTU4 frame with its FEC
-  is complete before the multilane adaptation of Annex C writes the LLM over FAS byte 5, so the
-  sink restores OA2 before it decodes. Annex C was not available here, and the premise stays open
-  until it is read. If Annex C puts the LLM in before the FEC, release 1.0's order was right.
-- The ECO's bench covers ODU-AIS and FAS-error frames at LLM 0 and at other LLM values, not at 40
-  or 239, which come only once every 240 frames. No mutant fell on the ECO's new gates.
-- Timing through the SRAMs and their power rest on the kit's typical-only abstract views, derated
-  by 10%, and on the specification's assumed 6 and 5 mW per macro, so those figures are estimates.
-- The sign-off DRC draws a fifth of the die's 576 windows a run; each release's runs drew their
-  own sample, all clean. The other windows were not checked.
-- The timing views agree with the block within 5% of the delays that each figure is built from;
-  for release 1.0, 142 of the 801 input setup and hold figures differed by more than 5% of their
-  own value, by at most 12 ps.
-- IR drop is fed over the block's own M9 pins with ideal supplies; the chip's bump plan is not
-  known here.
-- Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because the
-  design has 15,800 flops (review finding L4). Scan capture is timed by no mode.
-- Two surviving mutants are equivalent and two change nothing a port can show
-  (`doc/design_review.rst`).
+`SIGNOFF PASS` (run R09). Its shift constraints, like those of releases 1.0 and 1.1, hold
+`scan_en` at 1 and so leave the flops behind clock gates and every SE pin untimed (see release
+1.3).
 
 ## Release 1.1
 
@@ -154,7 +190,10 @@ The release commit is `03641be`. `signoff run signoff/otu4_tx_eco1.toml --releas
 `SIGNOFF PASS` (31 checks passed, nothing pending), with the frozen table against release
 1.0's layout and the ECO's goals passing. The own checks, `make handoff-check` and `make
 path-report` passed on the ECO's layout. The ECO's own path now limits setup: +105.1 ps against
-R07's +150.5 ps. Release 1.1 holds hold at FF with 13,014 hold buffers.
+R07's +150.5 ps. Release 1.1 holds hold at FF with 13,014 hold buffers. Its shift mode leaves
+the flops behind clock gates and every SE pin untimed, as release 1.2's does. The sign-off DRC
+sample of run R08 drew 4 of the 7 windows that the ECO touches; a further `--only drc --seed 3`
+run on its layout drew the other 3, all clean (`runs/10_release_1_3.rst`).
 
 ## Release 1.0
 
@@ -162,13 +201,14 @@ The release commit of release 1.0 is `e41568d`, signed off in run R07 (`runs/07_
 `SIGNOFF PASS` with 30 checks and nothing pending, setup +150.5 ps, hold +14.5 ps, IR drop 0.71%.
 The RTL is frozen at commit `259f71f` with `LANE_FIFO_DEPTH` = 8, and release 1.0's RTL, flow
 scripts and constraints build it unchanged since: release 1.2's changes sit behind the release
-setting, and release 1.0's rebuilt final DEF still equals R07's.
+setting, and release 1.0's rebuilt final DEF still equals R07's. Its shift mode leaves the flops
+behind clock gates and every SE pin untimed, as release 1.2's does.
 
-`make handoff` builds the views that chip integration receives (`make eco1` for release 1.1,
-`make release-1.2` for release 1.2): the GDS, the LEF abstract, the netlist, the SPEF, timing views
-at SS, TT and FF, self-contained constraints for each mode and corner, and the PHY black-box
-views, which are also kept in `views/` and are the same for all three releases. `doc/integration.rst` says how each view is made and what it
-serves.
+`make handoff` builds the views that chip integration receives (`make eco1` for release 1.1, `make
+release-1.2` for release 1.2, `make release-1.3` for release 1.3): the GDS, the LEF abstract, the
+netlist, the SPEF, timing views at SS, TT and FF, self-contained constraints for each mode and
+corner, and the PHY black-box views, which are also kept in `views/` and are the same for all four
+releases. `doc/integration.rst` says how each view is made and what it serves.
 
 ## Building and testing
 
@@ -179,8 +219,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, the
 `lock`, `design` and `bench` checks of release 1.1's patched copy, and then release 1.2's
 synthesis (the patched copy) and placement on the L floorplan with the count of cells as placed,
-equivalence of the placed netlist with the patched RTL, the sign-off command's early checks on the
-placed design, and the floorplan and scan check. Release 1.0's placement is checked by its rebuild
+which release 1.3 keeps, equivalence of the placed netlist with the patched RTL, the sign-off
+command's early checks on the placed design with release 1.3's configuration, and the floorplan
+and scan check. Release 1.0's placement is checked by its rebuild
 in `make signoff`. Its last line counts the steps that passed and failed.
 
 | target | what it builds or checks |
@@ -191,9 +232,12 @@ in `make signoff`. Its last line counts the steps that passed and failed.
 | `make handoff` | the layout and every hand-off view, `build/handoff/` |
 | `make eco1` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's final database and every hand-off view, `build/eco1/` |
 | `make release-1.2` | release 1.2: a new layout of the patched copy, every hand-off view and the scan chain table, `build/release_1_2/` |
-| `make signoff` | releases 1.0 and 1.2 laid out side by side, release 1.1's ECO, the released DEFs of 1.0 and 1.1 compared (`make release-defs`), the three releases signed off side by side, then the own checks, `make handoff-check` and `make path-report` on release 1.2 |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release's sign-off and checks |
-| `make hold-cells` | the hold-cell count of release 1.2 against release 1.1's, at half of its count and power (`scripts/hold_cells.py`) |
+| `make release-1.3` | release 1.3: release 1.2's layout timed with the new shift constraints and written unchanged, every hand-off view and the scan chain table, `build/release_1_3/` |
+| `make signoff` | releases 1.0 and 1.2 laid out side by side, release 1.1's ECO and release 1.3's stage, the final DEFs of 1.0 to 1.2 compared with the released ones and 1.3's with 1.2's (`make release-defs`), the four releases signed off as many at a time as the memory holds, then the own checks, `make handoff-check` and `make path-report` on release 1.3, and `make scan-timing-on-1.2` |
+| `make signoff-1.0` to `make signoff-1.3` | one release's sign-off and checks |
+| `make scan-timing` | the count of scan ends that release 1.3's shift mode times, at SS and FF (`scripts/scan_timing.py`) |
+| `make scan-timing-on-1.2` | the same count on release 1.2's shift constraints, which must fail |
+| `make hold-cells` | the hold-cell count of release 1.2 (and 1.3) against release 1.1's, at half of its count and power (`scripts/hold_cells.py`) |
 | `make eco1-bench-on-1.0` | the ECO's bench on release 1.0's RTL, which must fail |
 | `make handoff-check` | the hand-off views read back against the layout and the kit |
 | `make path-report` | the worst path of each class at SS and FF in both modes, for the run records |
@@ -220,12 +264,12 @@ holds every result and is never committed.
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/` | the testbench, unit tests, own checks' tests and their cases |
 | `model/` | the Python reference model |
-| `constraints/` | SDC for the functional and scan shift modes |
+| `constraints/` | SDC for the functional mode, the shift mode of releases 1.0 to 1.2 and the shift and capture mode of release 1.3 |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off scripts |
 | `scripts/` | the project's own checks and reports, and the PHY view generator |
-| `signoff/` | the sign-off configurations of the three releases, their shared settings, the locked limits, release 1.1's hold-cell count and the pending list |
+| `signoff/` | the sign-off configurations of the four releases, their shared settings, the modes of releases 1.0 to 1.2, the locked limits, release 1.1's hold-cell count and the pending list |
 | `eco/` | functional ECO 1: its RTL and test patches and its make rules |
-| `release/` | release 1.2's make rules, release 1.1's pin table and the released DEFs' hashes |
+| `release/` | the make rules of releases 1.2 and 1.3, release 1.1's pin table and the released DEFs' hashes |
 | `views/` | the PHY black-box views, generated from the final layout |
 | `doc/` | specification, interface, floorplan, integration guide, review table, PHY view, lane table |
 | `runs/` | the table of runs and a record of each run that decided something |
