@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import glob
+import os
 import re
 import sys
 
@@ -10,6 +12,9 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^D[HL]Lx\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+TIE_LOW = re.compile(r"^TIELOx\w*_ASAP7_75t_\w+$")
+SPARE_PREFIX = "spare_"
+TIED_PINS = ("D", "SI", "SE")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\S")
 
 
@@ -28,6 +33,24 @@ def net_name(items):
     return name[1:] if name.startswith("\\") else name
 
 
+def read_pin_directions(folder):
+    directions = {}
+    master = pin = None
+    for path in sorted(glob.glob(os.path.join(folder, "*.lef"))):
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
+                    master, pin = words[1], None
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and master and pin:
+                    directions[(master, pin)] = words[1]
+    return directions
+
+
 def layout_name(name):
     # The layout escapes the brackets of hierarchical names, the netlist does not
     return name.replace("\\", "")
@@ -37,6 +60,7 @@ class Netlist:
     def __init__(self, path):
         self.instances = {}
         self.sinks = {}
+        self.members = {}
         self.alias = {}
         self.outputs = set()
         self.inputs = set()
@@ -129,6 +153,7 @@ class Netlist:
     def build_sinks(self):
         for name, (master, pins) in self.instances.items():
             for pin, net in pins.items():
+                self.members.setdefault(self.find(net), []).append((name, pin))
                 if pin in ("SI", "A") or (pin == "D" and LATCH.match(master)):
                     self.sinks.setdefault(self.find(net), []).append((name, pin))
         for port in self.outputs:
@@ -158,6 +183,23 @@ class Netlist:
                 elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)) and "Y" in pins:
                     queue.append((self.find(pins["Y"]), path + [name]))
         return found
+
+    def tie_fault(self, net, directions):
+        """Why a net is not tied low by a TIELO cell alone, or None when it is."""
+        if net is None:
+            return "not connected"
+        net = self.find(net)
+        drivers = [(f"input port {port}", None, None) for port in self.inputs if self.find(port) == net]
+        for name, pin in self.members.get(net, []):
+            master = self.instances[name][0]
+            direction = directions.get((master, pin))
+            if direction is None:
+                raise Broken(f"no direction for pin {pin} of {master} ({name}) in the kit's LEF")
+            if direction != "INPUT":
+                drivers.append((f"{master} {name}/{pin}", master, pin))
+        if len(drivers) == 1 and drivers[0][1] and TIE_LOW.match(drivers[0][1]) and drivers[0][2] == "L":
+            return None
+        return f"on net {net}, driven by {', '.join(label for label, _, _ in drivers) or 'nothing'}"
 
 
 def trace(netlist, chain):
@@ -205,6 +247,8 @@ def main():
     parser.add_argument("--chains", help="chain table written by the stitching step")
     parser.add_argument("--count", type=int, default=8)
     parser.add_argument("--plusargs", help="file for the testbench's chain settings")
+    parser.add_argument("--lef-dir", help="kit LEF folder, for the pin directions on the tie nets of spare flops",
+                        default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     args = parser.parse_args()
 
     # Read the netlist
@@ -215,8 +259,10 @@ def main():
         print("SCAN CHAINS FAIL: not traced")
         return 2
     netlist.build_sinks()
-    flops = sum(1 for master, _ in netlist.instances.values() if SCAN_FLOP.match(master))
-    print(f"scan_chains: {args.netlist}: {len(netlist.instances)} instances, {flops} scan flops")
+    scan_flops = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    spares = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX))
+    flops = len(scan_flops) - len(spares)
+    print(f"scan_chains: {args.netlist}: {len(netlist.instances)} instances, {flops} scan flops and {len(spares)} spare")
     ports_in = sum(1 for port in netlist.inputs if re.match(r"^scan_in\[\d+\]$", port))
     ports_out = sum(1 for port in netlist.outputs if re.match(r"^scan_out\[\d+\]$", port))
     if ports_in != args.count or ports_out != args.count:
@@ -251,7 +297,10 @@ def main():
             elements, inverters = error.args[1], error.args[2]
         chain_flops = [name for kind, name in elements if kind == "flop"]
         latches = len(elements) - len(chain_flops)
-        chained += len(chain_flops)
+        on_chain = [name for name in chain_flops if name.startswith(SPARE_PREFIX)]
+        if problem is None and on_chain:
+            problem = f"spare flop {on_chain[0]} is on the chain"
+        chained += len(chain_flops) - len(on_chain)
         length = len(chain_flops)
         if table is not None:
             recorded = table[chain]
@@ -274,6 +323,30 @@ def main():
         print(f"scan_chains: {flops - chained} scan flops are in no chain")
         broken += 1
 
+    # Spare flops tied low
+    # A spare flop is on no chain and its clock runs, so D, SI and SE must each sit on a net that only a
+    # TIELO cell drives. That holds its output still until a metal fix connects it.
+    untied = 0
+    if spares:
+        directions = read_pin_directions(args.lef_dir)
+        if not directions:
+            print(f"scan_chains: no pin directions in {args.lef_dir}")
+            print("SCAN CHAINS FAIL: spare flops not checked")
+            return 2
+        for name in spares:
+            pins = netlist.instances[name][1]
+            for pin in TIED_PINS:
+                try:
+                    fault = netlist.tie_fault(pins.get(pin), directions)
+                except Broken as error:
+                    print(f"scan_chains: spare flop {name}: {error.args[0]}")
+                    print("SCAN CHAINS FAIL: spare flops not checked")
+                    return 2
+                if fault is not None:
+                    print(f"scan_chains: spare flop {name} pin {pin} is not tied low: {fault}")
+                    untied += 1
+    print(f"scan_chains: {len(spares)} spare flops checked, {untied} pins not tied low")
+
     if args.plusargs:
         with open(args.plusargs, "w") as output:
             for chain, (length, inverts, traced) in enumerate(settings):
@@ -282,8 +355,8 @@ def main():
                 output.write(f"+chain_traced{chain}={int(traced)}\n")
 
     lengths = [length for length, _, _ in settings]
-    if broken:
-        print(f"SCAN CHAINS FAIL: {broken} of {args.count} chains broken")
+    if broken or untied:
+        print(f"SCAN CHAINS FAIL: {broken} of {args.count} chains broken, {untied} spare flop pins not tied low")
         return 1
     print(f"SCAN CHAINS PASS: {args.count} chains of {min(lengths)} to {max(lengths)} flops, {chained} flops")
     return 0

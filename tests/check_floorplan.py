@@ -21,6 +21,8 @@ TOP_SIGNAL_LAYER = 7
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 LOCKUP = re.compile(r"^DLLx\d+_ASAP7_75t_")
 PATH_CELL = re.compile(r"^(BUF|HB\d|INV|CKINV)\w*_ASAP7_75t_")
+TIE_LOW = re.compile(r"^TIELOx\d+_ASAP7_75t_")
+SPARE_PREFIX = "spare_"
 NOT_COUNTED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SYNC_FIRST_STAGE = "*sync*.stage[[]0[]]*"
 
@@ -62,6 +64,24 @@ def read_lef_sizes(paths):
                 elif words[0] == "SIZE" and name:
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_lef_directions(paths):
+    directions = {}
+    name = pin = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if len(words) < 2:
+                    continue
+                if words[0] == "MACRO":
+                    name, pin = words[1], None
+                elif words[0] == "PIN":
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and name and pin:
+                    directions[(name, pin)] = words[1]
+    return directions
 
 
 def unescape(name):
@@ -173,7 +193,7 @@ def read_setting(name):
     return found.group(1).strip() if found else None
 
 
-def trace_chains(design, failures):
+def trace_chains(design, failures, directions):
     components = design["components"]
     pin_nets = {}
     port_nets = {}
@@ -225,7 +245,28 @@ def trace_chains(design, failures):
                     todo.append(pin_nets.get((inst, "Y")))
         return ports
 
+    def tie_fault(net):
+        # Every driver of the net: input ports and cell outputs
+        if net is None:
+            return "not connected"
+        drivers = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                if pin not in design["outputs"]:
+                    drivers.append((f"port {pin}", None, None))
+                continue
+            master = components[inst]["master"]
+            direction = directions.get((master, pin))
+            if direction is None:
+                return f"pin {pin} of {master} has no direction in the kit's LEF"
+            if direction != "INPUT":
+                drivers.append((f"{inst}/{pin}", master, pin))
+        if len(drivers) == 1 and drivers[0][1] and TIE_LOW.match(drivers[0][1]) and drivers[0][2] == "L":
+            return None
+        return f"net {net} driven by {', '.join(label for label, _, _ in drivers) or 'nothing'}"
+
     scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
+    spares = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
     chained = set()
     lengths = []
     lockups = 0
@@ -271,7 +312,19 @@ def trace_chains(design, failures):
             others = sorted(ports_driven(first_flop))
             failures.check(not others, f"chain {chain} start {first_flop} drives no port ({others[:3]})")
     print(f"  chain lengths {lengths}, {lockups} lockup latches")
-    failures.check(chained == scan_flops, f"every scan flop is in a chain ({len(chained)} of {len(scan_flops)})")
+    failures.check(chained == scan_flops - spares,
+                   f"every scan flop is in a chain ({len(chained - spares)} of {len(scan_flops - spares)})")
+
+    # Spare flops off the chains and tied low
+    on_chain = sorted(chained & spares)
+    failures.check(not on_chain, f"no spare flop is in a chain ({on_chain[:3]})")
+    untied = []
+    for name in sorted(spares):
+        for pin in ("D", "SI", "SE"):
+            fault = tie_fault(pin_nets.get((name, pin)))
+            if fault is not None:
+                untied.append(f"{name} {pin}: {fault}")
+    failures.check(not untied, f"{len(spares)} spare flops with D, SI and SE tied low ({untied[:3]})")
 
 
 def main():
@@ -285,7 +338,9 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     print(f"check_floorplan: reading {args.def_file}")
     try:
-        sizes = read_lef_sizes(sorted(glob.glob(os.path.join(platform, "*.lef"))))
+        lef_files = sorted(glob.glob(os.path.join(platform, "*.lef")))
+        sizes = read_lef_sizes(lef_files)
+        directions = read_lef_directions(lef_files)
         design = read_def(args.def_file)
     except (OSError, AttributeError, ValueError, IndexError) as error:
         print(f"check_floorplan: FAIL cannot read the layout: {error}")
@@ -296,7 +351,7 @@ def main():
     failures = Failures()
     if args.scan_only:
         print("scan chains")
-        trace_chains(design, failures)
+        trace_chains(design, failures, directions)
         return verdict(failures)
 
     # Outline
@@ -439,7 +494,7 @@ def main():
     # Scan chains
     if not args.no_scan:
         print("scan chains")
-        trace_chains(design, failures)
+        trace_chains(design, failures, directions)
 
     return verdict(failures)
 

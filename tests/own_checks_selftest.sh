@@ -94,6 +94,24 @@ expect scan_chain_ends_on_port_flop 1 '^  FAIL  chain 7 end u_lane_tx0\.lane_dat
 expect scan_chain_starts_on_port_flop 1 '^  FAIL  chain 3 start u_axi_regs\.s_axi_rdata\[5\]\S* drives no port \(\[.s_axi_rdata\[5\].\]\)' \
   python3 tests/check_floorplan.py --scan-only --def tests/cases/scan_port_flop.def
 
+# Spare scan flop with SE on a tie-high net
+expect scan_spare_flop_se_tied_high 1 \
+  "^  FAIL  2 spare flops with D, SI and SE tied low \(\['spare_t02_01_flop SE: net spare_t02_01_tiehi_net driven by spare_t02_01_tiehi/H'\]\)" \
+  python3 tests/check_floorplan.py --scan-only --def tests/cases/scan_spare_flop.def
+# The spare test adds one spare flop to two copies of the hand-off netlist, tied low in one and with SE
+# on a tie-high net in the other. It exits 0 only when the chain trace passes the first and fails the second.
+spare_netlist=${HANDOFF_DIR:-build/handoff}/otu4_tx.v
+spare_chains=${HANDOFF_DIR:-build/handoff}/otu4_tx_scan_chains.csv
+if [ -f "$spare_netlist" ] && [ -f "$spare_chains" ]; then
+  expect spare_flop_se_tied_high 0 \
+    '^SPARE CHAIN TEST PASS: the tied spare flop passed, and SE of spare_t05_07_flop on a tie-high net failed with status 1' \
+    python3 tests/spare_chain_test.py "$spare_netlist" --chains "$spare_chains" --out "$out/spare_chain"
+else
+  echo "selftest: no hand-off netlist ($spare_netlist) with its chain table ($spare_chains)"
+  echo "  the spare flop with SE tied high was not tried"
+  wrong=$((wrong + 1))
+fi
+
 # Cells as placed
 expect cell_count_unreadable 2 '^CELL COUNT FAIL: not counted, no COMPONENTS section' \
   python3 scripts/cell_count.py tests/cases/four_state_unknown_ready.v
