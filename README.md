@@ -51,7 +51,8 @@ the capture cycle and `scan_en`, so the layout figures equal run R09's.
 | mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | sign-off `mutants` |
 | release 1.3 goals: cell area, power | at most 9,495.5 um2, 106.128 mW | 9,448.3 um2, 105.6 mW | sign-off `goals` |
 | hold cells against release 1.1's 13,014 and 0.823 mW | at most half | 2,406, 0.130 mW | `scripts/hold_cells.py` (own check) |
-| frozen against release 1.2: ports, netlist, clock tree, placement, cells and fill, pins, pin order, outline | no change | none | sign-off `frozen` |
+| frozen against release 1.2: ports, netlist, clock tree, logic | no change | none | sign-off `frozen`, against release 1.2's final netlist |
+| unchanged from release 1.2: placement, cells and fill, pins, pin order, outline, wires | the same final DEF | sha256 `e5c7ec56...`, equal to release 1.2's | `make release-defs` (`release/final_def.sha256`), standing in for the sign-off's `frozen` (`signoff/pending`, `release_1_3_frozen_layout`) |
 | functional insertion against release 1.2's | within 2 ps | 0.0 ps: core 326.2, axi 311.6, ser 211.9 ps (SS), as release 1.2's | `scripts/clock_report.tcl` |
 
 The per-lane table for the PHY owner is `doc/lane_table.rst`, and the integrator's guide is
@@ -79,8 +80,14 @@ with a rising scan_clk and setup and hold checks at its scan pins at SS and FF. 
 on release 1.3's. The sign-off's own `constrained` check had passed release 1.2's shift mode.
 
 Release 1.3's sign-off configuration is `signoff/otu4_tx_1_3.toml`, with the locked limits, its
-own two modes, a frozen table that keeps every cell, connection, place and wire of release 1.2,
-and goals of hold at least 10 ps, setup at least 100 ps, cell area at most 9,495.5 um2 and power
+own two modes, a frozen table and goals. The sign-off refuses release 1.2's final DEF as the start
+of release 1.3, whose final DEF is the same file ("frozen.start is the final layout itself"), and
+cannot read release 1.2's database, so its `frozen` check starts from release 1.2's final netlist
+and holds the ports, every cell and connection, the clock tree and the logic. Placement, cells and
+fill, pins, pin order, outline and wires are held by `make release-defs`, which compares release
+1.3's final DEF with release 1.2's released one by sha256. That split stands in `signoff/pending`
+as `release_1_3_frozen_layout`. The goals are hold at least 10 ps, setup at least 100 ps, cell area at
+most 9,495.5 um2 and power
 at most 106.128 mW. The release commit is `cad1edd`, and `signoff run signoff/otu4_tx_1_3.toml
 --release` on it gave `SIGNOFF PASS` (run R10).
 
