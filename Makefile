@@ -128,12 +128,12 @@ test:
 	echo "test: bench of functional ECO 1"; \
 	if $(MAKE) --no-print-directory eco1-test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures eco1-bench"; fi; \
-	echo "test: synthesis and placement of release 1.2, which release 1.3 keeps"; \
+	echo "test: synthesis and placement of release 1.2, which releases 1.3 and 1.4 keep"; \
 	if $(MAKE) --no-print-directory release-1.2-place; then \
 	  passed=$$((passed + 1)); \
 	  for step in $(TEST_STEPS); do \
-	    echo "test: $$step of release 1.3's placement"; \
-	    if $(R12_MAKE) SIGNOFF_CONFIG=$(R13_CONFIG) $$step; then passed=$$((passed + 1)); \
+	    echo "test: $$step of release 1.4's placement"; \
+	    if $(R12_MAKE) SIGNOFF_CONFIG=$(R14_CONFIG) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	  done; \
 	else \
@@ -181,28 +181,37 @@ own-checks:
 
 # Full sign-off from a clean checkout
 # Releases 1.0 and 1.2 are laid out side by side, functional ECO 1 is applied to release 1.0's
-# final database as release 1.1, release 1.3 takes release 1.2's final database, and the final
-# layouts of releases 1.0 to 1.2 are compared with the released ones. The four are signed off as
-# many at a time as the free memory holds, each started once SIGNOFF_PEAK_GB is free or after an
-# hour of waiting for it, then the own checks, the hand-off views read back and the
-# worst paths are run on release 1.3's layout, reading its sign-off parasitics, and the scan timing
-# check is run on release 1.2's constraints, where it must fail. Every step runs, also after one
-# has failed. signoff-1.0 to signoff-1.3 take one release each. SIGNOFF_FLAGS can add --record or
+# final database as release 1.1, release 1.3 takes release 1.2's final database and release 1.4
+# release 1.3's, and the final layouts of releases 1.0 to 1.3 are compared with the released
+# ones. make signoff then signs off the current release, release 1.4, with its own checks, the
+# hand-off views read back and the worst paths. make signoff-all also signs off releases 1.0 to
+# 1.3, as many at a time as the free memory holds, each started once SIGNOFF_PEAK_GB is free or
+# after an hour of waiting for it, then runs release 1.3's checks on its parasitics and the scan
+# timing check on release 1.2's constraints, where it must fail. Every step runs, also after one
+# has failed. signoff-1.0 to signoff-1.4 take one release each. SIGNOFF_FLAGS can add --record or
 # --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 # Peak resident memory of one sign-off run in GB: 28.4 for release 1.1's in the clean run of cad1edd (runs/10_release_1_3.rst)
 SIGNOFF_PEAK_GB ?= 29
 SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG)
-.PHONY: signoff-1.0 signoff-1.1 signoff-builds
+.PHONY: signoff-all signoff-1.0 signoff-1.1 signoff-builds
 
 signoff-builds:
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.3
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.4
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
 	$(MAKE) --no-print-directory release-defs || status=1; \
+	echo "signoff: release 1.4, $(R14_CONFIG), $$(date +%H:%M:%S)"; \
+	signoff run $(R14_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_1.4.log || status=1; \
+	$(MAKE) --no-print-directory checks-1.4 || status=1; \
+	exit $$status
+
+signoff-all:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
 	available=$$(awk '/^MemAvailable:/ {print int($$2 / 1048576)}' /proc/meminfo); \
 	slots=$$((available / $(SIGNOFF_PEAK_GB))); \
 	[ $$slots -ge 1 ] || slots=1; \
@@ -320,3 +329,4 @@ clean:
 
 include release/release_1_2.mk
 include release/release_1_3.mk
+include release/release_1_4.mk
