@@ -112,6 +112,100 @@ else
   wrong=$((wrong + 1))
 fi
 
+# Spare cells against their table
+# The bad copies are made from a committed layout of two clusters, so they run on every release, also on
+# those without spares. Its tie-high nets carry 16 inputs each, exactly the fanout limit.
+spare_def=tests/cases/spare_cells_two_clusters.def
+spare_table=tests/cases/spare_cells_two_clusters.csv
+spare_copy() {
+  local name=$1
+  shift
+  sed "$@" "$spare_def" > "$out/$name.def"
+}
+expect spare_cells_two_clusters 0 '^SPARE CELLS PASS: 30 spare cells in 2 tiles, 2 flops, 2\.829 um2' \
+  python3 scripts/spare_cells.py --def "$spare_def" --table "$spare_table"
+spare_copy spare_nand2_input_open -e 's/ ( spare_t00_00_nand2_0 B )//'
+expect spare_nand2_input_open 1 '^spare_cells: FAIL inputs: spare_t00_00_nand2_0/B is unconnected$' \
+  python3 scripts/spare_cells.py --def "$out/spare_nand2_input_open.def" --table "$spare_table"
+spare_copy spare_flop_se_tied_high -e 's/ ( spare_t00_00_flop SE )//' \
+  -e 's/^\( *- spare_t00_00_tiehi ( spare_t00_00_tiehi H )\)/\1 ( spare_t00_00_flop SE )/'
+expect spare_flop_se_tied_high 1 \
+  '^spare_cells: FAIL flops: spare_t00_00_flop/SE is on spare_t00_00_tiehi, driven by spare_t00_00_tiehi/H .*, not a TIELO$' \
+  python3 scripts/spare_cells.py --def "$out/spare_flop_se_tied_high.def" --table "$spare_table"
+spare_copy spare_tie_over_fanout -e 's/ ( spare_t00_00_inv0 A )//' \
+  -e 's/^\( *- spare_t00_00_tiehi ( spare_t00_00_tiehi H )\)/\1 ( spare_t00_00_inv0 A )/'
+expect spare_tie_over_fanout 1 \
+  '^spare_cells: FAIL ties: spare_t00_00_tiehi drives 17 input pins on spare_t00_00_tiehi, more than 16$' \
+  python3 scripts/spare_cells.py --def "$out/spare_tie_over_fanout.def" --table "$spare_table"
+spare_copy spare_tie_reaches_function -e \
+  's/^\( *- spare_t00_00_tielo ( spare_t00_00_tielo L )\)/\1 ( u_axi_regs.tti\\[0\\]$_DFFE_PP_ SE )/'
+expect spare_tie_reaches_function 1 \
+  '^spare_cells: FAIL ties: tie net spare_t00_00_tielo reaches 1 pins outside the spares, first u_axi_regs' \
+  python3 scripts/spare_cells.py --def "$out/spare_tie_reaches_function.def" --table "$spare_table"
+spare_copy spare_flops_on_one_leaf -e 's/ ( spare_t01_00_flop CLK )//' \
+  -e 's/^\( *- clknet_leaf_0__018108_ ( clkbuf_leaf_0__018108_ Y )\)/\1 ( spare_t01_00_flop CLK )/'
+expect spare_flops_on_one_leaf 1 \
+  '^spare_cells: FAIL flops: 2 spare flops on clknet_leaf_0__018108_: spare_t00_00_flop, spare_t01_00_flop$' \
+  python3 scripts/spare_cells.py --def "$out/spare_flops_on_one_leaf.def" --table "$spare_table"
+spare_copy spare_flop_clock_on_data -e 's/ ( spare_t00_00_flop CLK )//' \
+  -e 's/^\( *- _000001_ ( _048990_ Y )\)/\1 ( spare_t00_00_flop CLK )/'
+expect spare_flop_clock_on_data 1 \
+  '^spare_cells: FAIL flops: clock net _000001_, driven by _048990_/Y .*, use SIGNAL, is not a clock net from a clock buffer$' \
+  python3 scripts/spare_cells.py --def "$out/spare_flop_clock_on_data.def" --table "$spare_table"
+spare_copy spare_output_on_function -e 's/ ( spare_t00_00_inv0 Y )//' \
+  -e 's/^\( *- _000002_ ( [^)]* )\)/\1 ( spare_t00_00_inv0 Y )/'
+expect spare_output_on_function 1 \
+  '^spare_cells: FAIL outputs: spare_t00_00_inv0/Y drives _000002_, which is not a spare net$' \
+  python3 scripts/spare_cells.py --def "$out/spare_output_on_function.def" --table "$spare_table"
+spare_copy spare_input_on_function -e 's/ ( spare_t00_00_xor2 A )//' \
+  -e 's/^\( *- _000002_ ( [^)]* )\)/\1 ( spare_t00_00_xor2 A )/'
+expect spare_input_on_function 1 \
+  '^spare_cells: FAIL inputs: spare_t00_00_xor2/A is on _000002_, which is not a spare net$' \
+  python3 scripts/spare_cells.py --def "$out/spare_input_on_function.def" --table "$spare_table"
+spare_copy spare_net_other_name -e 's/^\( *- \)_000002_ /\1spare_t00_00_link /'
+expect spare_net_other_name 1 \
+  '^spare_cells: FAIL nets: spare net spare_t00_00_link is neither a tie net nor an open spare output \(3 pins\)$' \
+  python3 scripts/spare_cells.py --def "$out/spare_net_other_name.def" --table "$spare_table"
+spare_copy spare_cell_other_tile -e 's/spare_t01_00_buf /spare_t02_00_buf /g'
+sed 's/^spare_t01_00_buf,/spare_t02_00_buf,/' "$spare_table" > "$out/spare_cell_other_tile.csv"
+expect spare_cell_other_tile 1 '^spare_cells: FAIL names: spare_t02_00_buf names tile t02_00, the table gives t01_00$' \
+  python3 scripts/spare_cells.py --def "$out/spare_cell_other_tile.def" --table "$out/spare_cell_other_tile.csv"
+sed 's/^\(spare_t00_00_inv0,[^,]*,[^,]*,\)5\.292,/\15.294,/' "$spare_table" > "$out/spare_table_moved.csv"
+expect spare_table_moved 1 \
+  '^spare_cells: FAIL table: spare_t00_00_inv0 is at \(5\.292, 5\.130\) um in the layout and \(5\.294, 5\.130\) um in the table$' \
+  python3 scripts/spare_cells.py --def "$spare_def" --table "$out/spare_table_moved.csv"
+grep -v '^spare_t01_00_xnor2,' "$spare_table" > "$out/spare_table_short.csv"
+expect spare_table_short 1 '^spare_cells: FAIL table: spare_t01_00_xnor2 is placed but not in the table$' \
+  python3 scripts/spare_cells.py --def "$spare_def" --table "$out/spare_table_short.csv"
+expect spare_over_area 1 '^spare_cells: FAIL area: spare cells take 2\.829 um2, more than 2\.5 um2$' \
+  python3 scripts/spare_cells.py --def "$spare_def" --table "$spare_table" --max-area 2.5
+spare_copy spare_unknown_master -e 's/ BUFx2_ASAP7_75t_R / BUFx2_ASAP7_75t_X /'
+expect spare_unknown_master 2 '^SPARE CELLS FAIL: not checked, spare masters missing from the kit LEFs: BUFx2_ASAP7_75t_X$' \
+  python3 scripts/spare_cells.py --def "$out/spare_unknown_master.def" --table "$spare_table"
+spare_copy spare_none -e 's/spare_/kept_/g'
+expect spare_none 2 '^SPARE CELLS FAIL: not checked, .* holds no spare cell$' \
+  python3 scripts/spare_cells.py --def "$out/spare_none.def" --table "$spare_table"
+head -n 60 "$spare_def" > "$out/spare_cut_short.def"
+expect spare_cut_short 2 '^SPARE CELLS FAIL: not checked, .* ends inside its NETS section$' \
+  python3 scripts/spare_cells.py --def "$out/spare_cut_short.def" --table "$spare_table"
+expect spare_missing_def 2 '^SPARE CELLS FAIL: not checked, cannot read tests/cases/no_such_layout\.def' \
+  python3 scripts/spare_cells.py --def tests/cases/no_such_layout.def --table "$spare_table"
+
+# The layout's own spares, when it holds any, with the table written beside it or the hand-off copy
+spare_layout_table=$(dirname "$layout")/spare_cells.csv
+[ -f "$spare_layout_table" ] || spare_layout_table=${HANDOFF_DIR:-build/handoff}/otu4_tx_spare_cells.csv
+if [ -f "$layout" ] && grep -q -m 1 '^ *- spare_' "$layout"; then
+  if [ -f "$spare_layout_table" ]; then
+    expect spare_cells_layout 0 '^SPARE CELLS PASS: ' \
+      python3 scripts/spare_cells.py --def "$layout" --table "$spare_layout_table"
+  else
+    echo "selftest: $layout holds spare cells but no spare table was found ($spare_layout_table)"
+    wrong=$((wrong + 1))
+  fi
+else
+  echo "selftest: no spare cells in $layout, so only the two-cluster layout was checked"
+fi
+
 # Cells as placed
 expect cell_count_unreadable 2 '^CELL COUNT FAIL: not counted, no COMPONENTS section' \
   python3 scripts/cell_count.py tests/cases/four_state_unknown_ready.v
