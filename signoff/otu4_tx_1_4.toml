@@ -30,10 +30,14 @@ built = "$release/handoff/phy_tx_lanes.*"
 
 # Frozen against release 1.3's final layout
 # The spares go into fill only, so every cell of release 1.3 keeps its place and the ports,
-# pins, pin order, outline and clock tree stay as released.
+# pins, pin order, outline and clock tree stay as released. The clock tree check counts each
+# spare flop as an added sink ("spare_t00_05_flop (added)" in the trial), which is the intended
+# change, so the spare flops are the one exception.
 [frozen]
 start = "build/release_1_3/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["spare_t*_flop"]
+reason = "each spare flop joins a clock leaf of its tile's domain as a new sink, so that it is clocked and a metal-only fix can use it as a register"
 
 # Goals of release 1.4, from release 1.3's sign-off (run R10)
 # Release 1.3 has 9,448.3 um2 of cells and draws 105.600 mW at the workload. The spares may
