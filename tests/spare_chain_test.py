@@ -9,22 +9,21 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TRACE = os.path.join(ROOT, "scripts", "scan_chains.py")
-SPARE = "spare_t05_07"
 LEAF = re.compile(r"SDFH\w+\s+\S+\s*\(\s*\.CLK\((clknet_leaf_\w+)\)")
 
 
-def spare_cells(leaf, enable_net):
+def spare_cells(spare, leaf, enable_net):
     return f"""
- wire {SPARE}_tielo_net;
- wire {SPARE}_tiehi_net;
- wire {SPARE}_flop_qn;
- TIELOx1_ASAP7_75t_R {SPARE}_tielo (.L({SPARE}_tielo_net));
- TIEHIx1_ASAP7_75t_R {SPARE}_tiehi (.H({SPARE}_tiehi_net));
- SDFHx1_ASAP7_75t_R {SPARE}_flop (.CLK({leaf}),
-    .QN({SPARE}_flop_qn),
-    .D({SPARE}_tielo_net),
+ wire {spare}_tielo_net;
+ wire {spare}_tiehi_net;
+ wire {spare}_flop_qn;
+ TIELOx1_ASAP7_75t_R {spare}_tielo (.L({spare}_tielo_net));
+ TIEHIx1_ASAP7_75t_R {spare}_tiehi (.H({spare}_tiehi_net));
+ SDFHx1_ASAP7_75t_R {spare}_flop (.CLK({leaf}),
+    .QN({spare}_flop_qn),
+    .D({spare}_tielo_net),
     .SE({enable_net}),
-    .SI({SPARE}_tielo_net));
+    .SI({spare}_tielo_net));
 """
 
 
@@ -52,13 +51,17 @@ def main():
         print(f"spare_chain_test: cannot read {args.netlist}: {error}")
         print("SPARE CHAIN TEST FAIL: not run")
         return 2
+    # Name the added spare after a tile that holds none, since a release may have spares already
+    SPARE = next(f"spare_t{column:02d}_{row:02d}" for column in range(5, 100) for row in range(7, 100)
+                 if f"spare_t{column:02d}_{row:02d}_" not in text)
     leaf = LEAF.search(text)
     end = text.rfind("endmodule")
-    if leaf is None or end < 0 or SPARE in text:
-        print(f"spare_chain_test: {args.netlist} has no scan flop on a clock leaf, no endmodule, or {SPARE} already")
+    if leaf is None or end < 0:
+        print(f"spare_chain_test: {args.netlist} has no scan flop on a clock leaf or no endmodule")
         print("SPARE CHAIN TEST FAIL: not run")
         return 2
-    print(f"spare_chain_test: {args.netlist}, spare flop {SPARE}_flop on {leaf.group(1)}")
+    existing = len(re.findall(r"\bSDFH\w+\s+spare_\w+", text))
+    print(f"spare_chain_test: {args.netlist}, {existing} spare flops, spare flop {SPARE}_flop added on {leaf.group(1)}")
 
     # Write the two copies
     os.makedirs(args.out, exist_ok=True)
@@ -70,7 +73,7 @@ def main():
     for name, (enable_net, wanted) in copies.items():
         path = os.path.join(args.out, f"spare_flop_{name}.v")
         with open(path, "w") as copy:
-            copy.write(text[:end] + spare_cells(leaf.group(1), enable_net) + text[end:])
+            copy.write(text[:end] + spare_cells(SPARE, leaf.group(1), enable_net) + text[end:])
 
         # Trace the copy
         try:
@@ -80,7 +83,7 @@ def main():
             print("SPARE CHAIN TEST FAIL: not run")
             return 2
         verdict = next((line for line in reversed(lines) if line.startswith("SCAN CHAINS ")), "no verdict")
-        checked = any(line.startswith("scan_chains: 1 spare flops checked") for line in lines)
+        checked = any(line.startswith(f"scan_chains: {existing + 1} spare flops checked") for line in lines)
         pin_lines = [line for line in lines if line.startswith(f"scan_chains: spare flop {SPARE}_flop pin ")]
         print(f"spare_chain_test: SE on {enable_net}: status {status}, {verdict}")
         for line in pin_lines:
