@@ -22,6 +22,11 @@ The plan for release 1.3 (scan timing in shift and capture) was reviewed once, b
 shift and capture cases through it with the kit's Liberty and small timing queries. That review
 showed three faults, S1 to S3, and the plan was fixed as the table gives.
 
+The plan for release 1.4 (spare cells in the base layers) was reviewed once, by working the DRC,
+scan, clock leaf and sign-off cases through it with the project's scripts and run records and
+small timing runs on the kit's Liberty. That review showed six faults, P1 to P6, and the plan was
+fixed as the table gives.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 7 33 22
@@ -321,3 +326,80 @@ showed three faults, S1 to S3, and the plan was fixed as the table gives.
        record of run R10 says what the ``constrained`` check reported.
      - ``make scan-timing-on-1.2``, which passes only when the count fails on release 1.2's shift
        constraints, and the record of run R10.
+   * - P1
+     - The plan ran further DRC seeds until every window of the layout had been drawn. The draw
+       favours some windows. Eight draws of release 1.0's layout reached 245 of the L's 432 windows,
+       and the further runs of about 50 minutes each added 52, 32, 20, 18, 6, 5 and 6 windows, so
+       the loop would not end. The clusters also touch far fewer windows than the plan assumed.
+     - high
+     - The stage lists the windows that spare cells, tie nets and clock stubs touch, and further
+       seeds run until each of those windows is drawn or six seeds have run. A touched window that
+       no run drew is listed as unchecked with its spares. Clusters are placed for the design,
+       never to suit the sample.
+     - The stage's list of touched DRC windows (``make spare-windows``, with
+       ``scripts/drc_windows.py`` and ``scripts/eco_windows.py``) and the further DRC seeds of
+       ``make spare-drc``. The record of run R11 lists the run that drew each touched window and
+       the windows that no run drew.
+   * - P2
+     - The chain trace counted every SDFH instance and failed on one that is in no chain, so every
+       spare scan flop would fail the scan shift check in ``make signoff``, while the trial ran the
+       sign-off checks only.
+     - high
+     - The chain trace leaves out flops named ``spare_*`` and checks instead that their D, SI and
+       SE are tied low, and the floorplan check does the same on the DEF. The trial runs the
+       project's own checks as well.
+     - ``scripts/scan_chains.py`` in the own check ``scan shift``, which leaves out the ``spare_*``
+       flops and checks that their D, SI and SE are tied low. ``tests/spare_chain_test.py``
+       and the own check ``own checks on bad inputs`` (``tests/own_checks_selftest.sh``) show it
+       failing on a spare flop whose SE is tied high, and ``tests/check_floorplan.py --scan-only``
+       does the same on the DEF. The scan shift simulation on release 1.4's final netlist.
+   * - P3
+     - The spare flop's leaf was chosen by distance. One SDFHx1 clock pin on a 10 um stub delays
+       its leaf by about 2.1 ps at SS, 1.5 ps at TT and 1.1 ps at FF, and on 20 um by about 3.8,
+       2.6 and 1.9 ps. A worst hold end at +12.3 ps (shift, TT) on such a leaf falls to about
+       9.7 ps, under the 10 ps goal, and the stage timed SS and FF only. A spare on the latest leaf
+       breaks the 2 ps insertion bar, and repairing the ends would put hold cells on functional
+       nets.
+     - high
+     - A leaf qualifies only when no clock gate stands between it and the root, it drives scan
+       flops only and no lane output flop, its latest sink arrives at least 5 ps before its
+       domain's latest at SS, every end that it captures keeps at least 19 ps of hold in the flow's
+       extraction at SS, TT and FF in both modes (the 10 ps goal, 4 ps for the stub and 5 ps for
+       the extraction gap), its TT slew is at most 45 ps and the stub is at most 10 um. A leaf takes
+       at most one spare flop, and the leaf with the most headroom is taken. The stage times TT too
+       and stops on a miss, which is fixed by another leaf, never by a hold cell.
+     - The leaf rules in ``flow/spare_1_4.tcl``, which stops on any end below its target, and
+       ``spare_leaves.csv`` with each chosen leaf's headroom. The own check ``clock trees and lanes
+       against release 1.3`` (``scripts/release_compare.py``, bars of 2 ps on insertion and skew
+       and 1 ps on lane spread), seen to fail on a shifted reference by
+       ``tests/release_compare_test.sh``. Hold and setup at SS, TT and FF in the record of run R11.
+   * - P4
+     - A check that wrongly rejects spares was to stay open in a ``tool:`` pending row, but the
+       ``--release`` sign-off allows nothing open, and the plan did not say which release is the
+       hand-off meanwhile.
+     - high
+     - Release 1.3 stays the release and the base-layer hand-off until release 1.4's ``--release``
+       sign-off passes. A check's rejection is understood first. Where the check is right the stage
+       is fixed, and only where the command is wrong does the item stay open with a ``tool:`` reason
+       and an own check in its place. No spare kind is dropped or swapped only to pass a check.
+     - Release 1.3 stays the release until release 1.4's ``--release`` sign-off passes, with
+       pending rows under release 1.4's name meanwhile. The trial's verdicts in the record of run
+       R11.
+   * - P5
+     - Two flops per cluster would not fit the budgets. A cluster would take about 1.66 um2 against
+       189 um2 for about 100 clusters, and a spare flop draws about 2.3 to 3.1 uW of clock power at
+       1 GHz, so two per cluster would take 0.44 to 0.68 mW against the 0.528 mW that the power
+       goal leaves.
+     - medium
+     - At most one flop per cluster, and the mix and sizes were set from the budgets before the
+       goals were committed.
+     - The own check ``spare cells`` (``scripts/spare_cells.py``), which counts the area by kind
+       against 189 um2, and the power goal of 106.128 mW.
+   * - P6
+     - The frozen exception for the spare cells would match no change, since added cells change
+       no kept kind, and an exception that matches no change fails the check (run R08).
+     - medium
+     - The exception is written from what the trial's frozen check printed.
+     - The trial's frozen check printed the six added sinks ``spare_t*_flop`` under
+       ``clock_tree``. The exception ``spare_t*_flop`` in ``signoff/otu4_tx_1_4.toml`` was written
+       from it, and the trial's frozen check then passed 7 of 7 items.

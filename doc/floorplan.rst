@@ -268,3 +268,216 @@ axi_clk, and hold uncertainty is 8 ps. Every asynchronous crossing has a maximum
      - SLVT at most 25% of cells.
 
 The figures that rest on the SRAMs rest on an abstract, typical-only model and are estimates.
+
+Spare cells
+===========
+
+The chip takes its base layers from this block's release. Once those masks are made, a defect can
+be fixed only in metal, and release 1.3 has nothing to fix it with, because every placed cell
+serves the function and the fill holds no logic. Release 1.4 adds spare cells to release 1.3's
+signed-off layout, so that a later change of a few gates and a register can be made by rewiring
+alone. The stage ``flow/spare_1_4.tcl`` starts from release 1.3's final database and puts the
+spares into fill only. No placed cell moves, no signal net of the function is routed again and no
+hold cell is added, and the fill is put back around each cluster. The integration document says
+how a metal-only fix uses the spares. The counts in this section are from the stage's summary in
+run R11.
+
+Tiles
+-----
+
+The spares stand in clusters on a grid of square tiles. The core stands 2.16 um inside the
+237.6 um bounding box, so its side is 233.28 um, and a tile is a twelfth of that, 19.44 um. The
+notch corner is 116.64 um from the core's origin in x and in y, which is six tiles, so the notch
+edges fall on tile edges and 108 of the 144 tiles lie in the L. A tile is named ``tCC_RR`` by its
+column and row, counted from the core's lower-left corner. The tile of a point (x, y) in um is
+column ``floor((x - 2.16) / 19.44)`` and row ``floor((y - 2.16) / 19.44)``.
+
+A tile can take a cluster only where it has fill outside every macro with its halo and every
+placement blockage, which includes the soft blockages of the SRAM pin channels and the notch. 83
+tiles have such fill. 17 of them have too few free sites for a cluster, so 66 tiles get one.
+
+A late fix is most likely in the control logic, so a tile with at least 8 control registers and
+room for both gets a second cluster of gates. The control registers are those of the AXI
+registers, the frame sequencer, overhead insertion other than its output data register, and the
+lane distributor other than its data registers. Synthesis names registers only, which is why the
+tiles are found by their registers. The second cluster is placed at the centre of those registers
+in the tile. Twelve tiles have one: t03_00, t03_01, t03_03, t03_04, t04_00, t04_01, t04_02,
+t04_04, t05_00, t05_01, t05_04 and t05_05.
+
+Clusters
+--------
+
+A cluster holds kinds that together build any small function, all in regular Vt at the kit's
+smallest sizes. Inverters come three to a cluster because they are the netlist's most used
+function (12,233 of the final netlist's cells). Functional ECO 1 took 12 cells (two AND5, three
+AND2, one NAND2 and six OR2 gates, run R08), which a fix would build from the NAND2, NOR2 and
+inverters of two or three clusters, with the AO22 as a multiplexer.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 22 30 10 38
+
+   * - role
+     - cell
+     - count
+     - inputs
+   * - ``inv0`` to ``inv2``
+     - ``INVx1_ASAP7_75t_R``
+     - 3
+     - tie-low
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - tie-low
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - tie-high
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 2
+     - tie-high
+   * - ``aoi22``
+     - ``AOI22xp5_ASAP7_75t_R``
+     - 1
+     - tie-high
+   * - ``oai22``
+     - ``OAI22xp5_ASAP7_75t_R``
+     - 1
+     - tie-high
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - tie-low
+   * - ``xnor2``
+     - ``XNOR2xp5_ASAP7_75t_R``
+     - 1
+     - tie-low
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - tie-low
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1_ASAP7_75t_R``, ``TIELOx1_ASAP7_75t_R``
+     - 2
+     - drive the cluster's tie nets
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - at most 1 a tile
+     - D, SI and SE tie-low, clock on a leaf (see below)
+
+The gates of a cluster take about 1.09 um2 with their ties, and the flop, the design's own scan
+flop, takes 0.3645 um2. The tie-high net carries 16 inputs and the tie-low net 15 (12 in a cluster
+without a flop), and the stage stops if a tie cell would drive more than 16. Every output therefore
+sits at a fixed level, and each is left open on a net of its own.
+
+.. list-table:: Names, for tile t04_01
+   :header-rows: 1
+   :widths: 40 60
+
+   * - object
+     - name
+   * - cell of the first cluster
+     - ``spare_t04_01_<role>`` (for example ``spare_t04_01_nand2_0``)
+   * - cell of the second cluster
+     - ``spare_t04_01_b_<role>``
+   * - spare flop
+     - ``spare_t04_01_flop``
+   * - tie nets
+     - ``spare_t04_01_tiehi_net``, ``spare_t04_01_tielo_net``
+   * - gate output net
+     - ``spare_t04_01_<role>_y``
+   * - flop output net
+     - ``spare_t04_01_flop_qn``
+
+The stage writes every spare cell with its cell, function, location, tile and, for a flop, its
+domain and leaf net into ``spare_cells.csv``, which the hand-off copies as
+``otu4_tx_spare_cells.csv``.
+
+.. list-table:: Spares in release 1.4 (run R11)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - spare cells
+     - 1,226 in 66 tiles
+   * - spare flops
+     - 56, all on core_clk leaves
+   * - spare area
+     - 105.7 um2
+   * - spare area budget, 2% of release 1.3's 9,448.3 um2 (run R10)
+     - 189 um2
+
+Clock of the spare flops
+------------------------
+
+A flop whose clock pin is tied is a register without a clock to the timer, and the sign-off's
+constraint check must stay clean. Each spare flop's clock pin therefore joins a clock leaf net of
+the domain that owns its tile, which is the domain of most of the tile's registers. The added pin
+and its stub delay the leaf and every end that it captures, so the leaf is chosen by measured
+headroom rather than by distance. A leaf qualifies when it passes every rule of the table below.
+
+.. list-table:: Leaf rules (748 leaves, run R11)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - rule
+     - leaves that fail it
+   * - no clock gate stands between the leaf and its root
+     - 490
+   * - it drives scan flops only and no lane output flop, so no fwd_clk path and no SRAM clock pin
+     - 24
+   * - its latest sink arrives at least 5 ps before its domain's latest sink at SS
+     - 40
+   * - every end that its flops capture keeps at least 19 ps of hold in the flow's own extraction,
+       over SS, TT and FF in both modes
+     - 19
+   * - its TT slew is at most 45 ps
+     - 3
+   * - leaves that qualify
+     - 172
+
+The 19 ps hold bar is the 10 ps goal, 4 ps of headroom for the stub, and 5 ps because the flow's
+extraction reads hold up to 5 ps better than the sign-off's. The 45 ps slew bar stays well under
+the 60 ps that the sign-off's clock check allows. The stub is at most 10 um, and at most one spare
+flop joins a leaf. A tile takes the qualified leaf of its domain with the most headroom that has a
+sink within 10 um of a free place in the tile. Ten tiles have no such leaf and therefore no flop:
+t02_04, t04_00, t06_05, t07_03, t07_05, t10_03, t10_04, t10_05, t11_03 and t11_05. The stage
+writes each chosen leaf with its headroom before and after, its stub, its margin to the latest
+sink and its TT slew into ``spare_leaves.csv``.
+
+After routing, the stage times both modes at SS, TT and FF and stops on any end below its target.
+No scene may fall below the lower of release 1.3's worst slack and the flow's target. A miss is fixed by choosing
+another leaf, never by a hold cell.
+
+Sign-off of release 1.4
+-----------------------
+
+The sign-off configuration ``signoff/otu4_tx_1_4.toml`` keeps the ports, pins, pin order,
+outline, placement and clock tree of release 1.3's final DEF, with one exception, ``spare_t*_flop``,
+because each spare flop is a new sink of a clock leaf. Its goals are derived from release 1.3's
+sign-off (run R10).
+
+.. list-table:: Goals of release 1.4
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - figure
+     - goal
+     - derivation
+   * - cell area
+     - at most 9,637.3 um2
+     - release 1.3's 9,448.3 um2 plus 2%
+   * - power
+     - at most 106.128 mW
+     - release 1.3's 105.600 mW plus 0.5%, for the spare flops' clock pins
+   * - hold slack
+     - at least +10 ps
+     - release 1.3's bar
+   * - setup slack
+     - at least +100 ps
+     - release 1.3's bar
+   * - cells moved, cells removed
+     - 0
+     - spares go into fill only

@@ -459,6 +459,87 @@ chip's test mode with release 1.3's views and its hand-off constraints ``otu4_tx
 ``build/release_1_3/handoff/``. Earlier releases' shift constraints leave part of the block
 untimed (see `Open items`_).
 
+Base layers and spare cells
+===========================
+
+From release 1.4 the chip takes its base layers, the layers that form the cells, from this
+block's release. Once those masks are made, a fix to the block can change only its metal and vias.
+Release 1.4 is therefore release 1.3's layout with spare cells in its fill, so that a later fix of
+a few gates and a register can be made by rewiring alone. No cell of release 1.3 moves, and no
+port, pin or signal net of the function changes. The new nets are the spares' tie and output nets,
+and each core_clk leaf that gained a spare flop has one more sink. ``make release-1.4`` writes
+release 1.4's views into ``build/release_1_4/handoff/``. They are the same set of views as release
+1.3's plus the spare table, and the netlist, GDS, abstract and SPEF hold the spare cells, so take
+them together.
+Release 1.4 replaces release 1.3 as the release, and as the source of the chip's base layers, only
+when its release sign-off passes with its goals and frozen table.
+
+The floorplan document gives the tiles, the cluster and the rules by which the spare flops were
+clocked. In short, 66 tiles of 19.44 um hold a cluster of gates with a tie-high and a tie-low cell,
+12 tiles of control logic hold a second one, and 56 tiles also hold one spare scan flop (run R11).
+
+Spare table
+-----------
+
+``otu4_tx_spare_cells.csv`` in the hand-off folder lists every spare cell, one a line.
+
+.. list-table:: Columns of the spare table
+   :header-rows: 1
+   :widths: 16 84
+
+   * - column
+     - content
+   * - ``instance``
+     - the cell's name, ``spare_tCC_RR_<role>`` for the first cluster of tile ``tCC_RR`` and
+       ``spare_tCC_RR_b_<role>`` for the second (for example ``spare_t04_01_nand2_0``)
+   * - ``cell``
+     - the kit's cell (``NAND2xp5_ASAP7_75t_R``)
+   * - ``function``
+     - ``INV``, ``BUF``, ``NAND2``, ``NOR2``, ``AOI22``, ``OAI22``, ``XOR2``, ``XNOR2``, ``AO22``,
+       ``TIEHI``, ``TIELO`` or ``SDFF``
+   * - ``x_um``, ``y_um``
+     - the cell's lower-left corner in the block's coordinates
+   * - ``tile``
+     - ``tCC_RR``, column and row of the 19.44 um tile counted from the core's lower-left corner at
+       (2.16, 2.16) um
+   * - ``domain``
+     - for a spare flop, the clock domain of its leaf (``core_clk``). Empty for a gate.
+   * - ``leaf_net``
+     - for a spare flop, the clock leaf net that its clock pin is on. Empty for a gate.
+
+The tie nets of a cluster are ``spare_tCC_RR_tiehi_net`` and ``spare_tCC_RR_tielo_net``, each gate
+output is open on ``spare_tCC_RR_<role>_y`` and a spare flop's output on ``spare_tCC_RR_flop_qn``.
+The inputs of the NAND2, NOR2, AOI22 and OAI22 gates are tied high, and those of the other gates
+and the flop's D, SI and SE are tied low.
+
+Using the spares in a metal-only fix
+------------------------------------
+
+Make the fix on release 1.4's final database with every cell where it stands:
+
+#. Find the nearest cluster. Take the tile of the logic to be changed from its location and look
+   up that tile's cells in the table by their names. If the tile has no cluster, or its cluster
+   lacks a kind that the fix needs, take the next tile's. A fix the size of functional ECO 1 (12
+   cells) takes the NAND2, NOR2 and inverters of two or three clusters, with an AO22 as a
+   multiplexer.
+#. For each spare gate that you use, disconnect the inputs that the fix needs from their tie net
+   and connect them to the function's nets. An unused input keeps its tie only where its level does
+   not control the gate, so move it to the cluster's other tie net otherwise (a NOR2 used as an
+   inverter needs its other input low). Keep every tie cell at 16 loads or fewer.
+#. Connect the spare's output to the net that it must drive, in place of its open output net.
+#. To use a spare flop as a register, rewire its D, and its SI and SE as well if the register must
+   join a scan chain, but keep its clock. Every spare flop is already clocked by a core_clk leaf,
+   with D, SI and SE tied low, and is on no scan chain. Like the design's other scan flops it has
+   only an inverted output (QN). A register that joins a chain changes the chain order that the
+   tester uses.
+
+Every change stays in metal and vias. No cell moves, no cell is added, and the fill stays where it
+is. In the flow the fix opens an incremental global route (``global_route -start_incremental``),
+makes the connections, destroys the wires of each net that it touched, closes the incremental
+route (``global_route -end_incremental``) and routes in detail. The layout is then extracted and
+signed off with a frozen table against release 1.4's final DEF whose kept kinds include
+``base_layers``.
+
 What rests on the typical-only SRAM views
 =========================================
 
