@@ -176,14 +176,68 @@ dict for {y fills} $fill_by_row {
     lappend segments [list $y {*}$run]
   }
 }
+
+# Stretches under signal wires on M1 and M2, from release 1.3's DEF
+# A spare cell there would short those wires or leave its pins no way in, and the function's
+# wires stay as they are, so spares go only where the lowest layers are free.
+set blockage_file [env_or PNR_SPARE_BLOCKAGE [file join $out_dir route_blockage.txt]]
+set blockage {}
+set input [open $blockage_file r]
+while {[gets $input line] >= 0} {
+  if {[string index $line 0] ne "#"} {
+    set stretches {}
+    foreach {x0 x1} [lrange $line 1 end] {
+      lappend stretches [list $x0 $x1]
+    }
+    dict set blockage [lindex $line 0] $stretches
+  }
+}
+close $input
+
+proc free_stretches {y x0 x1} {
+  set row [expr {$y / $::row_height}]
+  set stretches [list [list $x0 $x1]]
+  if {![dict exists $::blockage $row]} {
+    return $stretches
+  }
+  foreach wire [dict get $::blockage $row] {
+    set bx0 [expr {round([lindex $wire 0] * $::dbu)}]
+    set bx1 [expr {round([lindex $wire 1] * $::dbu)}]
+    set kept {}
+    foreach stretch $stretches {
+      lassign $stretch sx0 sx1
+      if {$bx1 <= $sx0 || $bx0 >= $sx1} {
+        lappend kept $stretch
+        continue
+      }
+      if {$bx0 > $sx0} {
+        lappend kept [list $sx0 [expr {$sx0 + (($bx0 - $sx0) / $::site_width) * $::site_width}]]
+      }
+      if {$bx1 < $sx1} {
+        lappend kept [list [expr {$sx1 - (($sx1 - $bx1) / $::site_width) * $::site_width}] $sx1]
+      }
+    }
+    set stretches [lmap stretch $kept {expr {[lindex $stretch 1] > [lindex $stretch 0] ? $stretch : [continue]}}]
+  }
+  return $stretches
+}
+
 set free {}
+set wired_sites 0
 foreach segment $segments {
   lassign $segment y x0 x1
   if {[overlaps_keepout $x0 $y $x1 [expr {$y + $row_height}]]} {
     continue
   }
-  dict lappend free [tile_of $x0 $y] [list $y $x0 $x1]
+  set kept 0
+  foreach stretch [free_stretches $y $x0 $x1] {
+    lassign $stretch sx0 sx1
+    dict lappend free [tile_of $sx0 $y] [list $y $sx0 $sx1]
+    incr kept [expr {$sx1 - $sx0}]
+  }
+  incr wired_sites [expr {($x1 - $x0 - $kept) / $site_width}]
 }
+summary_line "fill sites under wires on M1 or M2, left out: $wired_sites"
 summary_line "fill: $fill_count cells in [llength $segments] runs, [dict size $free] tiles with free runs"
 
 # Units and clock domains of each tile
@@ -645,7 +699,8 @@ if {[catch {check_placement} message]} {
   error "spare: check_placement: $message"
 }
 
-# Unroute the leaves that gained a flop; every other changed net is a spare net
+# Check the changed nets: a leaf that gained a flop keeps its wire and gets a stub to the flop,
+# and every other changed net is a spare net
 set spare_names [lmap net $spare_nets {$net getName}]
 set rerouted {}
 foreach net [$block getNets] {
@@ -663,18 +718,35 @@ foreach net [$block getNets] {
   if {![dict exists $chosen_leaves $name]} {
     error "spare: net $name changed its pins and is neither a spare net nor a chosen leaf"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
   lappend rerouted $name
 }
 global_route -end_incremental
-summary_line "clock leaves rerouted with a spare flop: [llength $rerouted]; spare nets routed: [llength $spare_nets]"
+summary_line "clock leaves that gain a stub to a spare flop: [llength $rerouted]; spare nets routed: [llength $spare_nets]"
+
+# Hold every other net's wires while the spares route
+# The router moves wires that are in the way of new ones, which would reroute nets of the
+# function, so every net other than the spare nets and the chosen leaves is dont_touch meanwhile.
+set free_nets {}
+foreach name [concat $spare_names $rerouted] {
+  dict set free_nets $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    $net setWireType FIXED
+    lappend held_nets $net
+  }
+}
+summary_line "nets held while the spares route: [llength $held_nets]"
 
 # Route the spares
 detailed_route -output_drc [stage_file 5_eco_drc rpt] -droute_end_iter $route_end_iteration -or_seed $route_seed
 set violations [detailed_route_num_drvs]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+  $net setWireType ROUTED
+}
 check_antennas -report_file [stage_file 5_antenna rpt]
 if {$violations > 0} {
   error "spare: detailed route left $violations violations"

@@ -52,6 +52,8 @@ OWN_CHECKS += "spare cells|python3 scripts/spare_cells.py --def $(FINAL_DEF) --t
 OWN_CHECKS += "clock trees and lanes against release 1.3|python3 scripts/release_compare.py --reports $(OWN_DIR)/timing \
   --reference release/release_1_3_timing.json"
 OWN_CHECKS += "release comparison on a bad reference|bash tests/release_compare_test.sh $(OWN_DIR)/timing"
+OWN_CHECKS += "spare routes|python3 scripts/spare_routes.py --start $(R13_PNR)/final.def --final $(FINAL_DEF)"
+OWN_CHECKS += "spare routes on a moved net|bash tests/spare_routes_test.sh $(R13_PNR)/final.def $(FINAL_DEF)"
 endif
 
 # Picture of the spares for the run record
@@ -108,10 +110,12 @@ checks-1.4:
 # A make that runs release 1.0's rules on release 1.4's folders leaves this stage out.
 ifneq ($(PNR_DIR),$(R14_PNR))
 $(R14_PNR)/spare_1_4.sha256: FORCE
-	$(call content_stamp,$(R13_PNR)/final.odb $(BACKEND_COMMON) $(R13_SHIFT_SDC) flow/spare_1_4.tcl,$(TOOL_VERSIONS) $(SPARE_TILES))
+	$(call content_stamp,$(R13_PNR)/final.odb $(R13_PNR)/final.def $(BACKEND_COMMON) $(R13_SHIFT_SDC) flow/spare_1_4.tcl \
+	  scripts/route_blockage.py,$(TOOL_VERSIONS) $(SPARE_TILES))
 
 $(R14_PNR)/5_eco.odb: $(R14_PNR)/spare_1_4.sha256
 	@echo "layout: flow/spare_1_4.tcl"
+	python3 scripts/route_blockage.py $(R13_PNR)/final.def --out $(R14_PNR)/route_blockage.txt
 	PNR_OUT_DIR=$(CURDIR)/$(R14_PNR) PNR_START_DB=$(CURDIR)/$(R13_PNR)/final.odb PNR_SHIFT_SDC=$(CURDIR)/$(R13_SHIFT_SDC) \
 	  PNR_RELEASE=1.2 PNR_SPARE_TILES="$(SPARE_TILES)" $(call stage_run,$(R14_PNR)/spare_1_4.log,flow/spare_1_4.tcl)
 	cp $(R13_PNR)/scan_chains.csv $(R14_PNR)/scan_chains.csv
