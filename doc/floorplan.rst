@@ -293,8 +293,12 @@ column and row, counted from the core's lower-left corner. The tile of a point (
 column ``floor((x - 2.16) / 19.44)`` and row ``floor((y - 2.16) / 19.44)``.
 
 A tile can take a cluster only where it has fill outside every macro with its halo and every
-placement blockage, which includes the soft blockages of the SRAM pin channels and the notch. 83
-tiles have such fill. 17 of them have too few free sites for a cluster, so 66 tiles get one.
+placement blockage, which includes the soft blockages of the SRAM pin channels and the notch. The
+fill must also lie clear of every signal wire on M1 and M2, with 0.054 um to spare, because a spare
+cell there would short that wire or leave its pins no way in, and the function's wires must stay
+as they are. ``scripts/route_blockage.py`` lists those wires from release 1.3's final DEF, and
+265,083 fill sites under them are left out. 78 tiles have free fill. 17 of them have too few free
+sites for a cluster, so 61 tiles get one.
 
 A late fix is most likely in the control logic, so a tile with at least 8 control registers and
 room for both gets a second cluster of gates. The control registers are those of the AXI
@@ -401,11 +405,11 @@ domain and leaf net into ``spare_cells.csv``, which the hand-off copies as
    * - item
      - value
    * - spare cells
-     - 1,226 in 66 tiles
+     - 1,150 in 61 tiles, 12 of them with a second cluster of gates
    * - spare flops
-     - 56, all on core_clk leaves
+     - 55, all on core_clk leaves
    * - spare area
-     - 105.7 um2
+     - 99.9 um2
    * - spare area budget, 2% of release 1.3's 9,448.3 um2 (run R10)
      - 189 um2
 
@@ -442,10 +446,15 @@ The 19 ps hold bar is the 10 ps goal, 4 ps of headroom for the stub, and 5 ps be
 extraction reads hold up to 5 ps better than the sign-off's. The 45 ps slew bar stays well under
 the 60 ps that the sign-off's clock check allows. The stub is at most 10 um, and at most one spare
 flop joins a leaf. A tile takes the qualified leaf of its domain with the most headroom that has a
-sink within 10 um of a free place in the tile. Ten tiles have no such leaf and therefore no flop:
-t02_04, t04_00, t06_05, t07_03, t07_05, t10_03, t10_04, t10_05, t11_03 and t11_05. The stage
+sink within 10 um of a free place in the tile. Six tiles with a cluster have no such leaf and
+therefore no flop: t02_04, t04_00, t10_03, t10_04, t11_03 and t11_05. The stage
 writes each chosen leaf with its headroom before and after, its stub, its margin to the latest
 sink and its TT slew into ``spare_leaves.csv``.
+
+The spares are routed with every other net held, so the router moves no wire of the function to
+make way. A leaf keeps its wire and gains a stub to the flop. The own check
+``scripts/spare_routes.py`` compares every net's wires with release 1.3's DEF and fails on any
+net of the function that changed.
 
 After routing, the stage times both modes at SS, TT and FF and stops on any end below its target.
 No scene may fall below the lower of release 1.3's worst slack and the flow's target. A miss is fixed by choosing

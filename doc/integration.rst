@@ -475,8 +475,8 @@ Release 1.4 replaces release 1.3 as the release, and as the source of the chip's
 when its release sign-off passes with its goals and frozen table.
 
 The floorplan document gives the tiles, the cluster and the rules by which the spare flops were
-clocked. In short, 66 tiles of 19.44 um hold a cluster of gates with a tie-high and a tie-low cell,
-12 tiles of control logic hold a second one, and 56 tiles also hold one spare scan flop (run R11).
+clocked. In short, 61 tiles of 19.44 um hold a cluster of gates with a tie-high and a tie-low cell,
+12 tiles of control logic hold a second one, and 55 tiles also hold one spare scan flop (run R11).
 
 Spare table
 -----------
@@ -536,7 +536,9 @@ Make the fix on release 1.4's final database with every cell where it stands:
 Every change stays in metal and vias. No cell moves, no cell is added, and the fill stays where it
 is. In the flow the fix opens an incremental global route (``global_route -start_incremental``),
 makes the connections, destroys the wires of each net that it touched, closes the incremental
-route (``global_route -end_incremental``) and routes in detail. The layout is then extracted and
+route (``global_route -end_incremental``) and routes in detail. Hold every other net while it
+routes (wire type ``FIXED``), as release 1.4's spare stage does, or the router moves wires of the
+function out of the way. The layout is then extracted and
 signed off with a frozen table against release 1.4's final DEF whose kept kinds include
 ``base_layers``.
 
