@@ -41,6 +41,20 @@ otu4_tx_1_3,setup_slack_ns,0.149166
 otu4_tx_1_3,synth_cells,45789
 otu4_tx_1_3,timed_endpoints,84346
 otu4_tx_1_3,wire_length_um,584421
+otu4_tx_1_4,bench_line_mbps,111810
+otu4_tx_1_4,cell_area_um2,9548.16
+otu4_tx_1_4,core_area_um2,54419.6
+otu4_tx_1_4,die_area_um2,56453.8
+otu4_tx_1_4,excepted_endpoints,436
+otu4_tx_1_4,exceptions,11
+otu4_tx_1_4,hold_slack_ns,0.012385
+otu4_tx_1_4,max_delays_ns,1
+otu4_tx_1_4,period_ns,1
+otu4_tx_1_4,power_mw,105.689
+otu4_tx_1_4,setup_slack_ns,0.150345
+otu4_tx_1_4,synth_cells,45789
+otu4_tx_1_4,timed_endpoints,84346
+otu4_tx_1_4,wire_length_um,585441
 otu4_tx_eco1,bench_line_mbps,111810
 otu4_tx_eco1,cell_area_um2,10326.2
 otu4_tx_eco1,core_area_um2,54419.6
