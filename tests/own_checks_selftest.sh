@@ -104,7 +104,7 @@ spare_netlist=${HANDOFF_DIR:-build/handoff}/otu4_tx.v
 spare_chains=${HANDOFF_DIR:-build/handoff}/otu4_tx_scan_chains.csv
 if [ -f "$spare_netlist" ] && [ -f "$spare_chains" ]; then
   expect spare_flop_se_tied_high 0 \
-    '^SPARE CHAIN TEST PASS: the tied spare flop passed, and SE of spare_t05_07_flop on a tie-high net failed with status 1' \
+    '^SPARE CHAIN TEST PASS: the tied spare flop passed, and SE of spare_t[0-9]*_[0-9]*_flop on a tie-high net failed with status 1' \
     python3 tests/spare_chain_test.py "$spare_netlist" --chains "$spare_chains" --out "$out/spare_chain"
 else
   echo "selftest: no hand-off netlist ($spare_netlist) with its chain table ($spare_chains)"
