@@ -14,13 +14,23 @@ black-box view document.
 Hand-off views
 ==============
 
-The current release is 1.3. ``make release-1.3`` writes every view of release 1.3 into
+The current release is 1.4, signed off in run R11. ``make release-1.4`` writes every view of
+release 1.4 into ``build/release_1_4/handoff/``, ``make release-1.3`` release 1.3's into
 ``build/release_1_3/handoff/``, ``make release-1.2`` release 1.2's into
 ``build/release_1_2/handoff/``, ``make eco1`` release 1.1's into ``build/eco1/handoff/``, and ``make
 handoff`` release 1.0's into ``build/handoff/``. Each view is produced from its release's final
-database, so the views describe the same layout as the sign-off. The four releases have the same
-ports, pins, outline and PHY views. Releases 1.1 to 1.3 have the same function; release 1.0
+database, so the views describe the same layout as the sign-off. The five releases have the same
+ports, pins, outline and PHY views. Releases 1.1 to 1.4 have the same function; release 1.0
 differs from them only in the parity of codeword 5 of row 0 (see the interface document).
+
+Release 1.4 is release 1.3's layout with 1,150 spare cells in its fill (see Base layers and spare
+cells). Its placement of the function's cells, its clock trees and the function's wires are
+release 1.3's, and its timing differs from release 1.3's by a few tenths of a picosecond, with the
+insertion of core_clk at SS 0.1 ps later. Its views add the spare cells to the netlist, GDS,
+abstract and SPEF, and the spare table ``otu4_tx_spare_cells.csv``. Take release 1.4's views
+together, for the base layers and for timing, and the scan chain order from
+``build/release_1_4/handoff/otu4_tx_scan_chains.csv`` (release 1.3's; the spare flops are on no
+chain).
 
 Release 1.3 is release 1.2's layout, unchanged, with shift constraints that also time the capture
 cycle and ``scan_en`` (see Scan). Its netlist, abstract, GDS, SPEF, timing views and functional
@@ -453,10 +463,10 @@ three clock multiplexers put on every clock root. Release 1.3's shift constraint
 cycles and the capture cycle between them in the one ``shift`` mode. ``scan_en`` is not held
 constant there, so every clock gate passes scan_clk, and the mode times the SI, D and SE pins of
 every scan flop, the ENA and SE pins of every clock gate and the D pin of each lockup latch.
-Release 1.3 is release 1.2's layout unchanged, so only its shift constraints are new. Time the
-chip's test mode with release 1.3's views and its hand-off constraints ``otu4_tx_shift_SS.sdc``,
-``otu4_tx_shift_FF.sdc`` and ``otu4_tx_shift_TT.sdc``, which ``make release-1.3`` writes into
-``build/release_1_3/handoff/``. Earlier releases' shift constraints leave part of the block
+Release 1.3 is release 1.2's layout unchanged, so only its shift constraints are new, and release
+1.4 keeps them. Time the chip's test mode with release 1.4's views and its hand-off constraints
+``otu4_tx_shift_SS.sdc``, ``otu4_tx_shift_FF.sdc`` and ``otu4_tx_shift_TT.sdc``, which ``make
+release-1.4`` writes into ``build/release_1_4/handoff/``. Earlier releases' shift constraints leave part of the block
 untimed (see `Open items`_).
 
 Base layers and spare cells
@@ -471,8 +481,8 @@ and each core_clk leaf that gained a spare flop has one more sink. ``make releas
 release 1.4's views into ``build/release_1_4/handoff/``. They are the same set of views as release
 1.3's plus the spare table, and the netlist, GDS, abstract and SPEF hold the spare cells, so take
 them together.
-Release 1.4 replaces release 1.3 as the release, and as the source of the chip's base layers, only
-when its release sign-off passes with its goals and frozen table.
+Release 1.4 replaced release 1.3 as the release, and as the source of the chip's base layers, once
+its release sign-off passed with its goals and frozen table (run R11).
 
 The floorplan document gives the tiles, the cluster and the rules by which the spare flops were
 clocked. In short, 61 tiles of 19.44 um hold a cluster of gates with a tie-high and a tie-low cell,

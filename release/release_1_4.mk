@@ -67,7 +67,7 @@ $(R14_PNR)/spares.png: $(R14_PNR)/final.def flow/spare_picture.tcl
 SPARE_DRC_SEEDS ?= 1 2 3 4 5 6
 SPARE_DRC_JOBS ?= 3
 SPARE_DRC_CORES ?= 4
-DRC_RUNS ?= $(BUILD)/signoff/$(R14_SIGNOFF_NAME) $(wildcard $(BUILD)/signoff/drc_r14_s*)
+DRC_RUNS ?= $(BUILD)/signoff/$(R14_SIGNOFF_NAME) $(patsubst %/report.json,%,$(wildcard $(BUILD)/signoff/drc_r14_s*/report.json))
 SPARE_NETS = $$(awk -F, 'NR > 1 {print $$1}' $(R14_PNR)/spare_leaves.csv) \
   $$(awk -F, '$$3 == "TIEHI" || $$3 == "TIELO" {print $$1 "_net"}' $(R14_PNR)/spare_cells.csv)
 

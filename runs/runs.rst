@@ -7,7 +7,7 @@ as placed in um2. Cells as placed are counted after global placement and its rep
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
 ``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
-``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09) and ``10_release_1_3.rst`` (R10).
+``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10) and ``11_release_1_4.rst`` (R11).
 
 .. list-table::
    :header-rows: 1
@@ -165,4 +165,64 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - 0
      - 0
      - 9,448
+     - 50,397
+   * - R11 trial (seven tiles)
+     - ``f8490be``
+     - ``--only`` structure, equiv, rtl, gatesim, constrained, electrical, frozen, lvs and the own
+       checks on a copy of release 1.3 with 156 spare cells: all PASS but ``frozen``, which listed
+       the six spare flops as added clock-tree sinks; with the exception written from it, PASS
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 9,448 + 13.1
+     - 50,397
+   * - R11 first layout
+     - ``f8490be``
+     - full sign-off with ``--record`` of 1,226 spares in 66 tiles: PASS, but 294 nets rerouted and
+       84 nets of the function moved by the router (shift hold at SS +11.6 ps); built again
+     - +149.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 9,448 + 105.7
+     - 50,397
+   * - R11 record run
+     - ``0293768``
+     - full sign-off with ``--record`` of release 1.4 (1,150 spares in 61 tiles, 55 flops, the
+       function's wires held): PASS, 30 checks, goals passing, 201 nets rerouted
+     - +150.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,448 + 99.9
+     - 50,397
+   * - R11
+     - ``ab855ee``
+     - full sign-off of release 1.4 with ``--release`` in the clean ``make signoff`` of the release
+       commit (PASS, 30 checks, ``lock`` not applicable in the clone), all five final DEFs equal to
+       the released ones
+     - +150.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,448 + 99.9
+     - 50,397
+   * - clean ``make signoff`` of ``ab855ee``
+     - ``ab855ee``
+     - clean clone, empty HOME, 8 threads, ``SIGNOFF_FLAGS=--release``, 2 h 11 min, exit status 2:
+       every release rebuilt, five final DEFs equal to the released ones, release 1.4's sign-off
+       PASS (R11, 26.7 GB peak, 32.2 GB on the machine), hand-off checks 3 of 3, path report 4 of
+       4, own checks 19 of 20 (one self-test case expected a spare name that release 1.4 takes,
+       fixed in ``0edcc56``)
+     - +150.3
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,448 + 99.9
      - 50,397

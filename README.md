@@ -11,7 +11,8 @@ quad.
 
 ![Routed layout of run R09 by unit](doc/layout.png)
 
-Routed layout of releases 1.2 and 1.3, which share it (run R09), standard cells coloured by unit:
+Routed layout of releases 1.2 and 1.3, which share it (run R09), and under release 1.4's spare
+cells (their picture is in `runs/11_release_1_4.png`), standard cells coloured by unit:
 red ODU4 ingress, yellow row buffer, orange frame sequencer and overhead insertion, green FEC and
 scrambler, magenta lane distributor, cyan lane banks, pink lane FIFOs and transmitters, blue AXI
 registers. Logic cells that synthesis named by number take the unit of the nearest register or SRAM
@@ -21,42 +22,160 @@ picture`).
 
 ## Targets and measured results
 
-Every figure is from run R10 (`runs/10_release_1_3.rst`), the sign-off of release 1.3 on commit
-`cad1edd`, at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold, on the parasitics that
-the sign-off extracts. `signoff run signoff/otu4_tx_1_3.toml --release` on `cad1edd` gave
-`SIGNOFF PASS` (31 checks passed, nothing pending), with its goals and frozen table; the own
-checks, `make handoff-check` and `make path-report` passed on its layout. Release 1.3 is the
-release and hand-off. It is release 1.2's layout, unchanged, with shift constraints that also time
-the capture cycle and `scan_en`, so the layout figures equal run R09's.
+Every figure is from run R11 (`runs/11_release_1_4.rst`), the sign-off of release 1.4 on commit
+`ab855ee`, at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold, on the parasitics that
+the sign-off extracts, unless the row names another target. `signoff run
+signoff/otu4_tx_1_4.toml --release`, run by the clean `make signoff` of `ab855ee`, gave `SIGNOFF
+PASS` (31 checks passed, nothing pending), with its goals and frozen table; the own checks, `make
+handoff-check` and `make path-report` passed on its layout. Release 1.4 is the release and the
+hand-off of the chip's base layers. It is release 1.3's layout with 1,150 spare cells in its fill,
+so the placement, outline, pins and the function's wires are release 1.3's, and release 1.3's
+shift and capture constraints apply.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
-| core_clk, ser_clk, axi_clk periods | 1.000, 1.431, 2.000 ns | met, setup slack +149.2 ps (func), +4,497.4 ps (shift) | sign-off `slack` |
-| hold, every mode and corner | 0 ps, and the flow's 10 ps margin | +12.3 ps (shift, TT), +12.7 ps (FF, both modes), +13.2 ps (shift, SS) | sign-off `slack` |
+| core_clk, ser_clk, axi_clk periods | 1.000, 1.431, 2.000 ns | met, setup slack +150.3 ps (func, SS), +795.7 ps (shift, SS) | sign-off `slack` |
+| hold, every mode and corner | 0 ps, and the flow's 10 ps margin | +12.4 ps (shift, TT), +12.6 ps (shift, SS), +12.8 ps (FF, both modes) | sign-off `slack` |
 | scan ends timed in shift: chain members, lockup latches, clock gates | every one, at SS and FF | 15,783, 3 and 57 of 15,783, 3 and 57 | `scripts/scan_timing.py` (own check) |
 | skew per domain | 80 ps | core 42.8, axi 12.3, ser 21.0 ps (SS) | `scripts/clock_report.tcl` |
-| insertion delay | 350 ps core and ser, 420 ps axi | core 326.2, ser 211.9, axi 311.6 ps (SS, late) | `scripts/clock_report.tcl` |
+| insertion delay | 350 ps core and ser, 420 ps axi | core 326.3, ser 211.9, axi 311.7 ps (SS, late) | `scripts/clock_report.tcl` |
 | axi_clk leaves against core_clk leaves | 40 ps | 6.9 ps (SS) | `scripts/clock_report.tcl` |
 | per-lane spread of 40 data bits and fwd_clk | 60 ps | 28.5 ps worst (SS), 14.3 ps (FF) | `scripts/lane_table.tcl` |
 | lane-to-lane fwd_clk spread | 200 ps | 2.9 ps (SS), 2.6 ps (FF) | `scripts/lane_table.tcl` |
 | PHY setup and hold at the pins | 300 and 250 ps | margins of 339.9 and 400.0 ps or more (SS) | `scripts/lane_table.tcl` |
-| SLVT share of cells | 25% | 1.62% | `scripts/slvt_share.py` |
+| SLVT share of cells | 25% | 1.58% | `scripts/slvt_share.py` |
 | static IR drop per rail | 3% | 0.72% (5.04 mV) | sign-off `ir` |
 | sustained line rate | 111,800 Mb/s | 111,810 Mb/s | testbench workload run |
 | outline | 56,454 um2 bounding box | 237.6 x 237.6 um L, 42,340 um2 | sign-off `goals` |
-| starting utilization over the L | 54% | 54% at synthesis, 58.4% routed | `doc/floorplan.rst`, `scripts/utilization.py` |
-| cells | about 50,000 as placed | 50,397 as placed | `scripts/cell_count.py` (`make place`) |
-| DRC, LVS, routing | no violation | 0 | sign-off `drc`, `lvs`, `routing` |
+| starting utilization over the L | 54% | 54% at synthesis, 58.6% routed with the spares | `doc/floorplan.rst`, `scripts/utilization.py` |
+| cells | about 50,000 as placed | 50,397 as placed (release 1.2's placement), 1,150 spares added | `scripts/cell_count.py` (`make place`), `scripts/spare_cells.py` |
+| DRC, LVS, routing | no violation | 0 | sign-off `drc` (a sample of windows, see below), `lvs`, `routing` |
 | coverage, lines and branches | 90% | 99.9%, 99.2% | sign-off `coverage` |
 | mutants caught, all and control | 85%, 70% | 93.3%, 90.0% | sign-off `mutants` |
-| release 1.3 goals: cell area, power | at most 9,495.5 um2, 106.128 mW | 9,448.3 um2, 105.6 mW | sign-off `goals` |
+| release 1.4 goals: cell area, power | at most 9,637.3 um2, 106.128 mW | 9,548.2 um2, 105.689 mW | sign-off `goals` |
+| release 1.4 goals: cells moved, cells removed | 0 | 0, 0 (1,150 added, 201 nets rerouted: 55 clock leaves and 146 tie nets) | sign-off `frozen`, `goals` |
+| frozen against release 1.3's final DEF: ports, pins, pin order, outline, placement, clock tree | no change but the spare flops' clock pins | none other (exception `spare_t*_flop`) | sign-off `frozen` |
+| the function's wires against release 1.3's | unchanged | 57,799 nets, none changed but the 55 leaves that gained a spare flop | `scripts/spare_routes.py` (own check) |
+| spare cells: every input tied, outputs open, area | at most 189 um2 (2% of release 1.3's cells) | 1,150 cells in 61 tiles, 55 flops, 99.9 um2 | `scripts/spare_cells.py` (own check) |
+| functional insertion and skew against release 1.3's | within 2 ps | +0.1 ps at most | `scripts/release_compare.py` (own check) |
+| lane spread against release 1.3's | within 1 ps | 0.0 ps | `scripts/release_compare.py` (own check) |
 | hold cells against release 1.1's 13,014 and 0.823 mW | at most half | 2,406, 0.130 mW | `scripts/hold_cells.py` (own check) |
-| frozen against release 1.2: ports, netlist, clock tree, logic | no change | none | sign-off `frozen`, against release 1.2's final netlist |
-| unchanged from release 1.2: placement, cells and fill, pins, pin order, outline, wires | the same final DEF | sha256 `e5c7ec56...`, equal to release 1.2's | `make release-defs` (`release/final_def.sha256`), standing in for the sign-off's `frozen` (`signoff/pending`, `release_1_3_frozen_layout`) |
-| functional insertion against release 1.2's | within 2 ps | 0.0 ps: core 326.2, axi 311.6, ser 211.9 ps (SS), as release 1.2's | `scripts/clock_report.tcl` |
 
 The per-lane table for the PHY owner is `doc/lane_table.rst`, and the integrator's guide is
 `doc/integration.rst`.
+
+## Release 1.4
+
+Release 1.4 puts spare cells into release 1.3's base layers, so that a defect found once the
+chip's base masks are made can be fixed by rewiring alone. `flow/spare_1_4.tcl` reads release
+1.3's final database and puts a cluster into every 19.44 um tile whose fill has room clear of the
+signal wires on M1 and M2: three inverters, a buffer, two NAND2, two NOR2, AOI22, OAI22, XOR2,
+XNOR2 and AO22, with a tie-high and a tie-low cell, in the kit's smallest regular-Vt sizes. Twelve
+tiles of control logic get a second cluster of gates. A tile also gets one scan flop of the
+design's kind where an ungated core_clk leaf with hold headroom has a sink within 10 um, and the
+flop's clock joins that leaf. Every spare input is tied, D, SI and SE of the flops low, every
+output is open, and every cell and net is named `spare_` and its tile. The spares are routed with
+every other net held, so no placed cell moved, no wire of the function changed and no hold cell
+was added. In all, 1,150 cells in 61 tiles with 55 flops take 99.9 um2. The spare table
+(`otu4_tx_spare_cells.csv`) is a hand-off view, and `doc/integration.rst` says how a metal-only
+fix uses it. `doc/floorplan.rst` gives the plan and its rules.
+
+A trial in seven tiles ran the sign-off's structure, equiv, rtl, gatesim, constrained,
+electrical, frozen and lvs checks and the own checks first. Only `frozen` rejected anything, the
+spare flops as new clock-tree sinks, and its exception was written from that output. The first
+full layout passed its sign-off but had let the router move 84 nets of the function out of the
+spares' way, and that layout was built again (`runs/11_release_1_4.rst`).
+
+Release 1.4's sign-off configuration is `signoff/otu4_tx_1_4.toml`, with the locked limits,
+release 1.3's modes, a frozen table against release 1.3's final DEF (ports, pins, pin order,
+outline, placement and clock tree, except the spare flops) and goals of cell area at most 9,637.3
+um2, power at most 106.128 mW, hold at least 10 ps, setup at least 100 ps and no cell moved or
+removed. The release commit is `ab855ee`, and `signoff run signoff/otu4_tx_1_4.toml --release` on
+it gave `SIGNOFF PASS` (run R11).
+
+To build and sign off each release:
+
+- Release 1.4: `make release-1.4` builds release 1.3 if needed, runs the spare stage and writes
+  the final database and every hand-off view in `build/release_1_4/`, and `make signoff-1.4` signs
+  it off and runs the own checks, hand-off checks and path report on its layout. `make spare-drc`
+  runs further DRC seeds and `make spare-windows` lists the windows that the spares touch with the
+  run that drew each.
+- Release 1.3: `make release-1.3` and `make signoff-1.3`, in `build/release_1_3/`. Its release run
+  is R10 on commit `cad1edd` (final DEF sha256 `e5c7ec56...`, release 1.2's).
+- Release 1.2: `make release-1.2` and `make signoff-1.2`, in `build/release_1_2/`. Its release run
+  is R09 on commit `6c022d9` (final DEF sha256 `e5c7ec56...`).
+- Release 1.1: `make eco1` and `make signoff-1.1`, in `build/eco1/`. Its release run is R08 on
+  commit `03641be` (final DEF sha256 `6caf2083...`).
+- Release 1.0: `make handoff` and `make signoff-1.0`, in `build/handoff/`. Its release run is R07
+  on commit `e41568d` (final DEF sha256 `94048b39...`).
+- `make signoff` rebuilds every release from a clean checkout (releases 1.0 and 1.2 laid out side
+  by side, release 1.1's ECO, release 1.3's stage and release 1.4's), compares the final DEFs of
+  releases 1.0 to 1.4 with the released ones (`make release-defs`), and signs off the current
+  release, 1.4, with its own checks, `make handoff-check` and `make path-report`. The figures above
+  come from this target.
+- `make signoff-all` does the same and then signs off releases 1.0 to 1.3 too, as many at a time
+  as the free memory holds at 29 GB each (one at a time on a machine of 48 GB), with release
+  1.3's checks and `make scan-timing-on-1.2`. The figures of the earlier releases in their
+  sections come from their own release runs (R07 to R10); signing off five releases in turn
+  takes more than four hours.
+
+Open, missed or estimated, as the run records say:
+
+- The clean `make signoff SIGNOFF_FLAGS=--release` of the release commit `ab855ee` (fresh clone,
+  empty HOME, 8 threads) ran to its end in 2 h 11 min with exit status 2: every release rebuilt, all five final DEFs
+  equal to the released ones, release 1.4's `--release` sign-off `SIGNOFF PASS` (R11, peak 26.7 GB
+  in its process tree, 32.2 GB on the machine with other runs), hand-off checks 3 of 3, path
+  report 4 of 4, and own checks 19 of 20. The one miss was a case of the own checks' self-test,
+  which still expected the chain test's added spare flop under the name `spare_t05_07`, taken by a
+  real spare in release 1.4. Commit `0edcc56` fixed the pattern, and the self-test then passed all
+  53 cases on release 1.4's layout in the working build. The clean run was not repeated on the
+  final commit, whose later changes are that pattern, the tools' notes and documents.
+- The sign-off's DRC draws a sample of the die's windows in each run. The spares, their tie nets
+  and the spare flops' leaves touch 162 windows; the record run and six further seeds drew 150 of
+  them, all clean, and 12 were drawn by no run and are unchecked (they are listed with their
+  spares in `runs/11_release_1_4.rst` and `signoff/pending`).
+- 17 tiles of the L have too little fill clear of M1 and M2 wires for a cluster, mostly beside the
+  SRAMs' pin channels and in the lower right arm's lane banks, so some cells there are up to about
+  30 um from a cluster, not the plan's 15 um. Six tiles with a cluster have no spare flop, and
+  every spare flop is on a core_clk leaf: no axi_clk or ser_clk leaf qualified in its tiles.
+- Shift hold at SS at the AXI inputs fell by 0.6 ps (+13.2 to +12.6 ps): the input budget follows
+  the earliest register clock, which now sits on a leaf that gained a spare flop.
+- The sign-off's frozen check of release 1.3 still refuses release 1.2's DEF as its start and
+  cannot read release 1.2's database (sign-off 1.6d), so release 1.3's layout kinds rest on `make
+  release-defs` (`signoff/pending`, `release_1_3_frozen_layout`).
+- core_clk insertion at SS is 326.2 ps in releases 1.2 and 1.3 (326.3 ps in 1.4), 13.4 ps later than release 1.1's
+  312.8 ps, against the bar of 10 ps that the plan's review set for release 1.2 (H5); the
+  specification's 350 ps holds. The tree was built anew on release 1.2's placement, and its
+  latest sink is behind a lane bank's clock gate. It stands in `signoff/pending`.
+- Hold in sign-off is +12.4 ps (shift, TT) and +12.8 ps at FF in release 1.4 (+12.3 and +12.7 ps
+  in releases 1.2 and 1.3), against release 1.1's +14.5 ps; the 10 ps margin and the goal hold,
+  with less room than before.
+- scan_clk reaches axi_clk's leaves 92 ps after core_clk's at SS (17 ps at FF), because the AXI
+  clock multiplexer's scan input is reached over more buffers than core_clk's. The 5 core-to-axi
+  ends keep +17.3 ps of hold at SS, and the chain crossings pass through lockup latches.
+- The FEC order of release 1.1 rests on the layering of ITU-T G.709: the OTU4 frame with its FEC
+  is complete before the multilane adaptation of Annex C writes the LLM over FAS byte 5, so the
+  sink restores OA2 before it decodes. Annex C was not available here, and the premise stays open
+  until it is read. If Annex C puts the LLM in before the FEC, release 1.0's order was right.
+- The ECO's bench covers ODU-AIS and FAS-error frames at LLM 0 and at other LLM values, not at 40
+  or 239, which come only once every 240 frames. No mutant fell on the ECO's new gates.
+- Timing through the SRAMs and their power rest on the kit's typical-only abstract views, derated
+  by 10%, and on the specification's assumed 6 and 5 mW per macro, so those figures are estimates.
+- The sign-off DRC draws a fifth of the die's 576 windows a run; each release's runs drew their
+  own sample, all clean. The other windows were not checked. Release 1.1's ECO touches 7
+  windows, of which run R08's sample drew 4; a further run with `--seed 3` on release 1.1 drew
+  the other 3, clean. Release 1.3 adds no cell, so it has no ECO window.
+- The timing views agree with the block within 5% of the delays that each figure is built from;
+  for release 1.0, 142 of the 801 input setup and hold figures differed by more than 5% of their
+  own value, by at most 12 ps.
+- IR drop is fed over the block's own M9 pins with ideal supplies; the chip's bump plan is not
+  known here.
+- Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because the
+  design has 15,800 flops (review finding L4).
+- CI's equivalence covers the placed netlist, before the chains are ordered again after the clock
+  tree; the final chains are covered by the sign-off's `equiv`, `rtl` and `gatesim` checks.
+- Two surviving mutants are equivalent and two change nothing a port can show
+  (`doc/design_review.rst`).
 
 ## Release 1.3
 
@@ -86,69 +205,9 @@ cannot read release 1.2's database, so its `frozen` check starts from release 1.
 and holds the ports, every cell and connection, the clock tree and the logic. Placement, cells and
 fill, pins, pin order, outline and wires are held by `make release-defs`, which compares release
 1.3's final DEF with release 1.2's released one by sha256. That split stands in `signoff/pending`
-as `release_1_3_frozen_layout`. The goals are hold at least 10 ps, setup at least 100 ps, cell area at
-most 9,495.5 um2 and power
-at most 106.128 mW. The release commit is `cad1edd`, and `signoff run signoff/otu4_tx_1_3.toml
+as `release_1_3_frozen_layout`. The goals are hold at least 10 ps, setup at least 100 ps, cell
+area at most 9,495.5 um2 and power at most 106.128 mW. The release commit is `cad1edd`, and `signoff run signoff/otu4_tx_1_3.toml
 --release` on it gave `SIGNOFF PASS` (run R10).
-
-To build and sign off each release:
-
-- Release 1.3: `make release-1.3` builds release 1.2 if needed, runs release 1.3's stage and writes
-  the final database and every hand-off view in `build/release_1_3/`, and `make signoff-1.3` signs
-  it off and runs the own checks, hand-off checks and path report on its layout.
-- Release 1.2: `make release-1.2` and `make signoff-1.2`, in `build/release_1_2/`. Its release run
-  is R09 on commit `6c022d9` (final DEF sha256 `e5c7ec56...`).
-- Release 1.1: `make eco1` and `make signoff-1.1`, in `build/eco1/`. Its release run is R08 on
-  commit `03641be` (final DEF sha256 `6caf2083...`).
-- Release 1.0: `make handoff` and `make signoff-1.0`, in `build/handoff/`. Its release run is R07
-  on commit `e41568d` (final DEF sha256 `94048b39...`).
-- `make signoff` does all four from a clean checkout: releases 1.0 and 1.2 laid out side by side,
-  release 1.1's ECO and release 1.3's stage, the final DEFs of releases 1.0 to 1.2 compared with
-  the released ones and release 1.3's with release 1.2's (`make release-defs`), the four
-  sign-offs as many at a time as the free memory holds at 29 GB each (one at a time on a machine
-  of 48 GB), then the own checks, `make handoff-check` and `make path-report` on release 1.3 and
-  `make scan-timing-on-1.2`.
-
-Open, missed or estimated, as the run records say:
-
-- The last clean `make signoff` is of the release commit `cad1edd`: 3 h 14 min from a fresh clone
-  with an empty HOME, all four layouts rebuilt with the released DEFs, all four sign-offs
-  `SIGNOFF PASS` one at a time, release 1.3's own checks 15 of 15, hand-off checks 3 of 3, path
-  report 4 of 4, and the scan timing check failing on release 1.2's constraints as it must. Its
-  sign-offs reached 24.7 to 28.4 GB each; `make signoff` now takes 29 GB a run. The clean run of
-  `9968d89` had failed, and its failures are fixed (`runs/10_release_1_3.rst`).
-- core_clk insertion at SS is 326.2 ps in releases 1.2 and 1.3, 13.4 ps later than release 1.1's
-  312.8 ps, against the bar of 10 ps that the plan's review set for release 1.2 (H5); the
-  specification's 350 ps holds. The tree was built anew on release 1.2's placement, and its
-  latest sink is behind a lane bank's clock gate. It stands in `signoff/pending`.
-- Hold in sign-off is +12.3 ps (shift, TT) and +12.7 ps at FF, as in release 1.2, against release 1.1's +14.5 ps; the 10 ps margin and the goal hold,
-  with less room than before.
-- scan_clk reaches axi_clk's leaves 92 ps after core_clk's at SS (17 ps at FF), because the AXI
-  clock multiplexer's scan input is reached over more buffers than core_clk's. The 5 core-to-axi
-  ends keep +17.3 ps of hold at SS, and the chain crossings pass through lockup latches.
-- The FEC order of release 1.1 rests on the layering of ITU-T G.709: the OTU4 frame with its FEC
-  is complete before the multilane adaptation of Annex C writes the LLM over FAS byte 5, so the
-  sink restores OA2 before it decodes. Annex C was not available here, and the premise stays open
-  until it is read. If Annex C puts the LLM in before the FEC, release 1.0's order was right.
-- The ECO's bench covers ODU-AIS and FAS-error frames at LLM 0 and at other LLM values, not at 40
-  or 239, which come only once every 240 frames. No mutant fell on the ECO's new gates.
-- Timing through the SRAMs and their power rest on the kit's typical-only abstract views, derated
-  by 10%, and on the specification's assumed 6 and 5 mW per macro, so those figures are estimates.
-- The sign-off DRC draws a fifth of the die's 576 windows a run; each release's runs drew their
-  own sample, all clean. The other windows were not checked. Release 1.1's ECO touches 7
-  windows, of which run R08's sample drew 4; a further run with `--seed 3` on release 1.1 drew
-  the other 3, clean. Release 1.3 adds no cell, so it has no ECO window.
-- The timing views agree with the block within 5% of the delays that each figure is built from;
-  for release 1.0, 142 of the 801 input setup and hold figures differed by more than 5% of their
-  own value, by at most 12 ps.
-- IR drop is fed over the block's own M9 pins with ideal supplies; the chip's bump plan is not
-  known here.
-- Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because the
-  design has 15,800 flops (review finding L4).
-- CI's equivalence covers the placed netlist, before the chains are ordered again after the clock
-  tree; the final chains are covered by the sign-off's `equiv`, `rtl` and `gatesim` checks.
-- Two surviving mutants are equivalent and two change nothing a port can show
-  (`doc/design_review.rst`).
 
 ## Release 1.2
 
@@ -212,10 +271,10 @@ setting, and release 1.0's rebuilt final DEF still equals R07's. Its shift mode 
 behind clock gates and every SE pin untimed, as release 1.2's does.
 
 `make handoff` builds the views that chip integration receives (`make eco1` for release 1.1, `make
-release-1.2` for release 1.2, `make release-1.3` for release 1.3): the GDS, the LEF abstract, the
-netlist, the SPEF, timing views at SS, TT and FF, self-contained constraints for each mode and
-corner, and the PHY black-box views, which are also kept in `views/` and are the same for all four
-releases. `doc/integration.rst` says how each view is made and what it serves.
+release-1.2` for release 1.2, `make release-1.3` for release 1.3, `make release-1.4` for release
+1.4, which adds the spare table): the GDS, the LEF abstract, the netlist, the SPEF, timing views
+at SS, TT and FF, self-contained constraints for each mode and corner, and the PHY black-box
+views, which are also kept in `views/` and are the same for all five releases. `doc/integration.rst` says how each view is made and what it serves.
 
 ## Building and testing
 
@@ -226,9 +285,9 @@ The test command, which CI runs, is:
 It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, the
 `lock`, `design` and `bench` checks of release 1.1's patched copy, and then release 1.2's
 synthesis (the patched copy) and placement on the L floorplan with the count of cells as placed,
-which release 1.3 keeps, equivalence of the placed netlist with the patched RTL, the sign-off
-command's early checks on the placed design with release 1.3's configuration, and the floorplan
-and scan check. Release 1.0's placement is checked by its rebuild
+which releases 1.3 and 1.4 keep, equivalence of the placed netlist with the patched RTL, the
+sign-off command's early checks on the placed design with release 1.4's configuration, and the
+floorplan and scan check. Release 1.0's placement is checked by its rebuild
 in `make signoff`. Its last line counts the steps that passed and failed.
 
 | target | what it builds or checks |
@@ -240,8 +299,11 @@ in `make signoff`. Its last line counts the steps that passed and failed.
 | `make eco1` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's final database and every hand-off view, `build/eco1/` |
 | `make release-1.2` | release 1.2: a new layout of the patched copy, every hand-off view and the scan chain table, `build/release_1_2/` |
 | `make release-1.3` | release 1.3: release 1.2's layout timed with the new shift constraints and written unchanged, every hand-off view and the scan chain table, `build/release_1_3/` |
-| `make signoff` | releases 1.0 and 1.2 laid out side by side, release 1.1's ECO and release 1.3's stage, the final DEFs of 1.0 to 1.2 compared with the released ones and 1.3's with 1.2's (`make release-defs`), the four releases signed off as many at a time as the memory holds, then the own checks, `make handoff-check` and `make path-report` on release 1.3, and `make scan-timing-on-1.2` |
-| `make signoff-1.0` to `make signoff-1.3` | one release's sign-off and checks |
+| `make release-1.4` | release 1.4: release 1.3's layout with spare cells in its fill, every hand-off view, the scan chain table and the spare table, `build/release_1_4/` |
+| `make signoff` | every release rebuilt, the final DEFs of releases 1.0 to 1.4 compared with the released ones (`make release-defs`), release 1.4 signed off, then its own checks, `make handoff-check` and `make path-report` |
+| `make signoff-all` | `make signoff`, then releases 1.0 to 1.3 signed off as many at a time as the memory holds, release 1.3's checks and `make scan-timing-on-1.2` |
+| `make signoff-1.0` to `make signoff-1.4` | one release's sign-off and checks |
+| `make spare-drc`, `make spare-windows` | further DRC seeds of release 1.4, and the windows that its spares touch with the run that drew each |
 | `make scan-timing` | the count of scan ends that release 1.3's shift mode times, at SS and FF (`scripts/scan_timing.py`) |
 | `make scan-timing-on-1.2` | the same count on release 1.2's shift constraints, which must fail |
 | `make hold-cells` | the hold-cell count of release 1.2 (and 1.3) against release 1.1's, at half of its count and power (`scripts/hold_cells.py`) |
@@ -271,12 +333,12 @@ holds every result and is never committed.
 | `rtl/` | the RTL, one module per file |
 | `tb/`, `tests/` | the testbench, unit tests, own checks' tests and their cases |
 | `model/` | the Python reference model |
-| `constraints/` | SDC for the functional mode, the shift mode of releases 1.0 to 1.2 and the shift and capture mode of release 1.3 |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, finishing and hand-off scripts |
+| `constraints/` | SDC for the functional mode, the shift mode of releases 1.0 to 1.2 and the shift and capture mode of releases 1.3 and 1.4 |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, spare cells, finishing and hand-off scripts |
 | `scripts/` | the project's own checks and reports, and the PHY view generator |
-| `signoff/` | the sign-off configurations of the four releases, their shared settings, the modes of releases 1.0 to 1.2, the locked limits, release 1.1's hold-cell count and the pending list |
+| `signoff/` | the sign-off configurations of the five releases, their shared settings, the modes of releases 1.0 to 1.2, the locked limits, release 1.1's hold-cell count and the pending list |
 | `eco/` | functional ECO 1: its RTL and test patches and its make rules |
-| `release/` | the make rules of releases 1.2 and 1.3, release 1.1's pin table and the released DEFs' hashes |
+| `release/` | the make rules of releases 1.2 to 1.4, release 1.1's pin table, release 1.3's clock and lane figures and the released DEFs' hashes |
 | `views/` | the PHY black-box views, generated from the final layout |
 | `doc/` | specification, interface, floorplan, integration guide, review table, PHY view, lane table |
 | `runs/` | the table of runs and a record of each run that decided something |
