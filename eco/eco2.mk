@@ -47,6 +47,8 @@ eco2-bench-on-1.4: $(ECO2_TEST_ONLY)/design.json
 # The review's faults, planted in the copy, must fail the bench
 # Each fault patch goes on top of ECO 2's patches. A fault counts as caught only where the design
 # check passes and the FAS error run fails with a message of the kind that the fault must raise.
+# fas_error_early sends exactly one FAS error per request, so it must be caught by the frame that a
+# request held from frame 0's start edge, or the edge after, goes into.
 # The sign-off runs go one at a time, since each builds and runs the whole bench.
 ECO2_FAULT_RUN := test=fas_error_and_id,seed=12
 
@@ -71,5 +73,6 @@ eco2-faults: $(ECO2_PATCHES)
 	@missed=0; results=(); \
 	$(call eco2_fault,id_from_address,ERROR read (hold|data)) \
 	$(call eco2_fault,fe_from_request,ERROR fas error) \
+	$(call eco2_fault,fas_error_early,ERROR fas error: request held from c[0-9]+ went into frame 0 instead of frame 1) \
 	printf '%s\n' "$${results[@]}"; \
 	exit $$missed

@@ -107,15 +107,16 @@ diff --git a/tb/axi_master.sv b/tb/axi_master.sv
 diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
 --- a/tb/lane_receiver.sv
 +++ b/tb/lane_receiver.sv
-@@ -56,6 +56,7 @@ module lane_receiver
+@@ -56,6 +56,8 @@ module lane_receiver
    int ais_force_from = -1;
    int ais_force_until = -1;
    int error_frame[3] = '{default: 0};
 +  fas_error_t fas_error_log[$];
++  sm_byte_t sm_log[$];
  
    // Far-end decode results, by frame kind and LLM class (0, 40, 239, other)
    int unsigned far_end_frames = 0;
-@@ -118,6 +119,15 @@ module lane_receiver
+@@ -118,6 +120,15 @@ module lane_receiver
      return {word[j], word[j + 5], word[j + 10], word[j + 15], word[j + 20], word[j + 25], word[j + 30], word[j + 35]};
    endfunction
  
@@ -131,7 +132,7 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
    function automatic int frame_from_markers(int llm, int mfas);
      for (int f = mfas; f < 3840; f += 256)
        if (f % 240 == llm)
-@@ -294,9 +304,7 @@ module lane_receiver
+@@ -294,9 +305,7 @@ module lane_receiver
          for (int b = 0; b < 4; b++)
            history[p][j][b] = history[p][j][b + 1];
          history[p][j][4] = value;
@@ -142,7 +143,7 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
            start_frame(word_index - 4, p, j);
          end
        end
-@@ -459,6 +467,7 @@ module lane_receiver
+@@ -459,6 +468,7 @@ module lane_receiver
      bit all_on;
      bit fas_error_here;
      bit payload_error_here;
@@ -150,7 +151,7 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
      string note;
  
      errors_before = error_count;
-@@ -476,7 +485,8 @@ module lane_receiver
+@@ -476,7 +486,8 @@ module lane_receiver
      fas_sub = -1;
      for (int p = 0; p < 4; p++)
        for (int j = 0; j < 5; j++)
@@ -160,7 +161,7 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
            fas_count++;
            fas_lane = p;
            fas_sub = j;
-@@ -549,14 +559,14 @@ module lane_receiver
+@@ -549,14 +560,14 @@ module lane_receiver
  
      // Frame alignment signal and markers
      if (!block_off[0]) begin
@@ -179,7 +180,15 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
        llm = frame[5];
        mfas = frame[6];
      end else begin
-@@ -702,6 +712,8 @@ module lane_receiver
+@@ -654,6 +665,7 @@ module lane_receiver
+         end
+       end
+       check(found, $sformatf("rx: SM byte 3 is 0x%02h, SM_CONTROL is 0x%02h", frame[9], shadow_sm));
++      sm_log.push_back('{f, frame[9]});
+     end
+ 
+     // GCC0, RES and OPU overhead of row 1
+@@ -702,6 +714,8 @@ module lane_receiver
  
      // Decode the frame as received
      far_end_check(f, fec, expected_known ? expected_llm : -1, first_ais < 4, fas_error_here, payload_error_here);
@@ -188,7 +197,7 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
  
      // RS parity recomputed from the info bytes
      for (int r = 0; r < 4; r++) begin
-@@ -788,6 +800,8 @@ module lane_receiver
+@@ -788,6 +802,8 @@ module lane_receiver
          meas_frames++;
        end
      end
@@ -200,7 +209,7 @@ diff --git a/tb/lane_receiver.sv b/tb/lane_receiver.sv
 diff --git a/tb/otu4_tb_pkg.sv b/tb/otu4_tb_pkg.sv
 --- a/tb/otu4_tb_pkg.sv
 +++ b/tb/otu4_tb_pkg.sv
-@@ -17,6 +17,18 @@ package otu4_tb_pkg;
+@@ -17,6 +17,24 @@ package otu4_tb_pkg;
    localparam int LLM_BYTE = 5;
    localparam byte unsigned OA2 = 8'h28;
  
@@ -216,10 +225,16 @@ diff --git a/tb/otu4_tb_pkg.sv b/tb/otu4_tb_pkg.sv
 +    bit fec;
 +  } fas_error_t;
 +
++  // SM byte 3 of a frame as received
++  typedef struct {
++    int frame;
++    byte unsigned value;
++  } sm_byte_t;
++
    // Frame kinds counted by the far-end decode
    localparam int KIND_NORMAL = 0;
    localparam int KIND_AIS = 1;
-@@ -65,7 +77,7 @@ package otu4_tb_pkg;
+@@ -65,7 +83,7 @@ package otu4_tb_pkg;
    localparam logic [11:0] ADDR_ROW_DROP_COUNT = 12'h02C;
    localparam logic [11:0] ADDR_UNDERRUN_COUNT = 12'h030;
    localparam logic [11:0] ADDR_TTI = 12'h100;
@@ -254,7 +269,7 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
    // Finish the run with its verdict
    task automatic finish_run();
      if (finished)
-@@ -1107,6 +1123,277 @@ module otu4_tx_tb;
+@@ -1107,6 +1123,337 @@ module otu4_tx_tb;
                      rx.fec_off_frames, rx.fec_off_ais_frames, rx.fec_off_llm_checked));
    endtask
  
@@ -330,27 +345,38 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
 +    set_resets(1, 0, 0, 1'b1);
 +  endtask
 +
++  // Reset the core for a trial whose write must have BVALID rise on c<written>
++  // BVALID rises on axi_clk edges only, so c1 is made an axi_clk edge when written is odd.
++  task automatic core_reset_for_trial(int written);
++    ais_at_core_reset = rx.ais_frames;
++    rows_at_core_reset = rx.rows_real;
++    set_resets(1, 0, 0, 1'b0);
++    #(MIN_RESET_NS + rnd(20));
++    release_core_reset(written % 2 == 1);
++  endtask
++
++  // Write a register so that BVALID rises on c<written>
++  // The write starts on c<written - 4>, and AW and W are taken on c<written - 2>.
++  task automatic write_on_edge(int written, logic [11:0] addr, logic [31:0] value, string what);
++    do begin
++      @(posedge core_clk);
++      #0.1;
++    end while (core_edge < written - 4);
++    axi.write_checked(addr, value);
++    check(bvalid_rise_edge == written, $sformatf("%s: BVALID rose on c%0d, planned on c%0d", what, bvalid_rise_edge,
++                                                 written));
++  endtask
++
 +  // Request a FAS error held by the core from edge c<hold> after a core reset
-+  // BVALID must then rise on c<hold - 1>, which is an axi_clk edge when c1 is one and hold is
-+  // even. The write starts on c<hold - 5>, AW and W are taken on c<hold - 3>.
++  // The core holds the request from the edge after the one on which BVALID rises.
 +  task automatic fas_error_trial(int hold, output int carried);
 +    int logged;
 +    int count;
 +    int found;
 +    info($sformatf("fas error: core reset, request to be held from c%0d", hold));
-+    ais_at_core_reset = rx.ais_frames;
-+    rows_at_core_reset = rx.rows_real;
-+    set_resets(1, 0, 0, 1'b0);
-+    #(MIN_RESET_NS + rnd(20));
-+    release_core_reset(hold % 2 == 0);
++    core_reset_for_trial(hold - 1);
 +    logged = rx.fas_error_log.size();
-+    do begin
-+      @(posedge core_clk);
-+      #0.1;
-+    end while (core_edge < hold - 5);
-+    axi.write_checked(ADDR_ERR_INSERT, 32'h1);
-+    check(bvalid_rise_edge == hold - 1, $sformatf("fas error: BVALID rose on c%0d, planned on c%0d", bvalid_rise_edge,
-+                                                  hold - 1));
++    write_on_edge(hold - 1, ADDR_ERR_INSERT, 32'h1, "fas error");
 +    read_frame_count(count);
 +
 +    // See frames 0 and 1 on the lanes
@@ -368,6 +394,40 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
 +    check(found != 1 || carried == count - 1 || carried == count,
 +          $sformatf("fas error: request held from c%0d went into frame %0d, FRAME_COUNT after the write was %0d", hold,
 +                    carried, count));
++  endtask
++
++  // Write SM_CONTROL with BVALID on c<written> after a core reset, and find the first frame that carries it
++  task automatic sm_control_trial(int written, output int carried);
++    logic [31:0] value;
++    byte unsigned sent;
++    byte unsigned received[2];
++    bit seen[2];
++    int logged;
++    value = shadow_sm ^ 32'h3F;
++    sent = {value[3:0], value[4], value[5], 2'b00};
++    info($sformatf("sm control: core reset, 0x%02h to be written on c%0d", value, written));
++    core_reset_for_trial(written);
++    logged = rx.sm_log.size();
++    write_on_edge(written, ADDR_SM_CONTROL, value, "sm control");
++
++    // See SM byte 3 of frames 0 and 1 on the lanes
++    wait_realign("core reset of an SM_CONTROL trial");
++    wait_frame_number(1);
++    seen = '{default: 0};
++    for (int i = logged; i < rx.sm_log.size(); i++)
++      if (rx.sm_log[i].frame >= 0 && rx.sm_log[i].frame <= 1) begin
++        received[rx.sm_log[i].frame] = rx.sm_log[i].value;
++        seen[rx.sm_log[i].frame] = 1;
++      end
++    carried = -1;
++    if (seen[1] && received[1] == sent)
++      carried = 1;
++    if (seen[0] && received[0] == sent)
++      carried = 0;
++    check(seen[0] && seen[1], $sformatf("sm control: SM byte 3 of frame 0 or 1 not seen after the write on c%0d",
++                                        written));
++    check(carried >= 0, $sformatf("sm control: 0x%02h written on c%0d is in neither frame 0 nor frame 1", value,
++                                  written));
 +  endtask
 +
 +  // Wait until frame n after the last core reset has started, and frame n + 1 has not
@@ -434,12 +494,15 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
 +  endtask
 +
 +  // FAS errors, the ID register and the read data
-+  // Requests are placed around the start of frame 0 after a core reset, which is found by
-+  // bisection. The run then goes on to LLM 239 with FAS errors in chosen frames, with FEC_EN 0
-+  // and in ODU-AIS frames, among them LLM 40 and 239. Every frame is decoded at the far end.
++  // The start of frame 0 after a core reset is found by bisection on SM_CONTROL writes, and
++  // requests are placed in every cycle around it. The run then goes on to LLM 239 with FAS
++  // errors in chosen frames, with FEC_EN 0 and in ODU-AIS frames, among them LLM 40 and 239.
++  // Every frame is decoded at the far end.
 +  task automatic test_fas_error_and_id();
 +    logic [31:0] value;
 +    int outcome[int];
++    int sm_outcome[int];
++    int holds[$];
 +    int low;
 +    int high;
 +    int middle;
@@ -460,39 +523,51 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
 +    reset_axi_read_data();
 +    axi.idle_read_address_zero = 0;
 +
-+    // Find the first hold edge that reaches frame 1, which is the edge that starts frame 0
-+    low = 16;
-+    high = 600;
-+    fas_error_trial(low, frame);
-+    outcome[low] = frame;
-+    fas_error_trial(high, frame);
-+    outcome[high] = frame;
-+    check(outcome[low] == 0 && outcome[high] == 1,
-+          $sformatf("fas error: requests held from c%0d and c%0d went into frames %0d and %0d, expected 0 and 1", low,
-+                    high, outcome[low], outcome[high]));
++    // Find the edge on which frame 0 starts after a core reset, from SM_CONTROL
++    // Overhead insertion takes SM_CONTROL 3 cycles after the frame start, so frame 0 carries a
++    // value written on c<start + 2> and not one written on c<start + 3>. The bisection is on the
++    // write edge, and the FAS error requests below are judged against the start that it gives.
++    low = 15;
++    high = 599;
++    sm_control_trial(low, frame);
++    sm_outcome[low] = frame;
++    sm_control_trial(high, frame);
++    sm_outcome[high] = frame;
++    check(sm_outcome[low] == 0 && sm_outcome[high] == 1,
++          $sformatf("sm control: values written on c%0d and c%0d went first into frames %0d and %0d, expected 0 and 1",
++                    low, high, sm_outcome[low], sm_outcome[high]));
 +    while (high - low > 1 && error_count == 0) begin
 +      middle = (low + high) / 2;
-+      fas_error_trial(middle, frame);
-+      outcome[middle] = frame;
++      sm_control_trial(middle, frame);
++      sm_outcome[middle] = frame;
 +      if (frame == 0)
 +        low = middle;
 +      else
 +        high = middle;
 +    end
-+    start = high;
++    start = high - 3;
++    info($sformatf("sm control: frame 0 takes a value written on c%0d but not on c%0d, so it starts on c%0d", low,
++                   high, start));
 +
-+    // Place requests in the cycles around it
-+    for (int offset = -4; offset <= 3 && error_count == 0; offset++)
-+      if (!outcome.exists(start + offset)) begin
-+        fas_error_trial(start + offset, frame);
-+        outcome[start + offset] = frame;
-+      end
++    // Place requests in every cycle around the start, and far from it
++    // A request held from c<start> or later misses frame 0, which started on that edge, and
++    // must go into frame 1.
++    for (int offset = -4; offset <= 3; offset++)
++      holds.push_back(start + offset);
++    holds.push_back(16);
++    holds.push_back(600);
++    foreach (holds[i]) begin
++      if (error_count != 0)
++        break;
++      fas_error_trial(holds[i], frame);
++      outcome[holds[i]] = frame;
++    end
 +    foreach (outcome[hold]) begin
 +      info($sformatf("fas error: request held from c%0d, %0d cycles from frame 0's start on c%0d: frame %0d", hold,
 +                     hold - start, start, outcome[hold]));
 +      check(outcome[hold] == (hold < start ? 0 : 1),
-+            $sformatf("fas error: request held from c%0d went into frame %0d, frame 0 starts on c%0d", hold,
-+                      outcome[hold], start));
++            $sformatf("fas error: request held from c%0d went into frame %0d instead of frame %0d (start c%0d)", hold,
++                      outcome[hold], hold < start ? 0 : 1, start));
 +    end
 +
 +    // Go on from the last trial to LLM 239, with FAS errors under FEC_EN 0 and in ODU-AIS frames
@@ -532,7 +607,7 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
    // Run
    initial begin
      real value;
-@@ -1126,9 +1413,11 @@ module otu4_tx_tb;
+@@ -1126,9 +1473,11 @@ module otu4_tx_tb;
      info($sformatf("run %s, seed %0d, core period %0.3f ns, ser period %0.3f ns", test_name, seed, core_period_ns,
                     SER_PERIOD_NS));
  
@@ -545,7 +620,7 @@ diff --git a/tb/otu4_tx_tb.sv b/tb/otu4_tx_tb.sv
      fork
        begin
          #(core_offset_ns);
-@@ -1164,6 +1453,7 @@ module otu4_tx_tb;
+@@ -1164,6 +1513,7 @@ module otu4_tx_tb;
        "lane_map_errors": test_lane_map_errors();
        "underrun": test_underrun();
        "far_end": test_far_end();
