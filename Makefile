@@ -123,6 +123,7 @@ TEST_STEPS := equivalence early check-floorplan
 
 test:
 	@passed=0; failed=0; failures=""; \
+	echo "test: unfilled fields in the documents"; if bash tests/doc_fields.sh; then passed=$$((passed + 1)); else failed=$$((failed + 1)); failures="$$failures doc-fields"; fi; \
 	echo "test: bench, mutants and coverage"; \
 	if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures bench"; fi; \

@@ -1,0 +1,262 @@
+======================
+OTU4 transmit releases
+======================
+
+``otu4_tx``, the 100G OTU4 multilane transmit framer, has been handed to chip integration in six
+releases. Release 1.0 is the first layout. Every later release starts from an earlier release's
+final database or function, and each was signed off with ``signoff run CONFIG --release`` on its
+release commit. Release 1.5 is the current release, and release 1.4 stays the hand-off of the
+chip's base layers. The README gives the targets and results of the current release, and its
+open items.
+
+Each release has its own make target, and ``make signoff`` rebuilds them all from a clean
+checkout and compares every final DEF with the released one (``make release-defs``). The released
+hashes are kept in ``release/final_def.sha256``. The figures that you find in each
+section below come from that release's own run.
+
+.. list-table:: Releases
+   :header-rows: 1
+
+   * - release
+     - change
+     - release run
+     - release commit
+     - final DEF sha256
+   * - 1.5
+     - ECO 2 in metal and vias on release 1.4's spares
+     - R12
+     - ``81e8f56``
+     - ``afa4286d20e100235ad60f8a8c73cbd290138048438a5d1b5b786ea312995f5c``
+   * - 1.4
+     - spare cells in release 1.3's base layers
+     - R11
+     - ``ab855ee``
+     - ``8214a89d5cd3f3b9981e9e8ebd3cac824ab7ec44e3f7a0a5ef8f8c8402c455da``
+   * - 1.3
+     - shift and capture constraints on release 1.2's layout, unchanged
+     - R10
+     - ``cad1edd``
+     - ``e5c7ec56439cfbf2b6c1b9d4ea541cfe20d73987a7158206a69bba1dece10d43`` (release 1.2's)
+   * - 1.2
+     - new layout of release 1.1's function with less hold repair
+     - R09
+     - ``6c022d9``
+     - ``e5c7ec56439cfbf2b6c1b9d4ea541cfe20d73987a7158206a69bba1dece10d43``
+   * - 1.1
+     - functional ECO 1 on release 1.0's layout
+     - R08
+     - ``03641be``
+     - ``6caf20834cf5336d678cff02871544cb52f903762e156a757c88a5d2305f4d11``
+   * - 1.0
+     - first layout
+     - R07
+     - ``e41568d``
+     - ``94048b3994c23d2130702c3e33e86693f8807cc8d5993f6a117d8352cb57ea4a``
+
+.. Add each new release above release 1.5, newest first
+
+Release 1.5
+===========
+
+Release 1.5 is the first metal revision of release 1.4. It keeps release 1.4's base layers, spare
+cells included, and has new metal and vias. A FAS error request (ERR_INSERT bit 0) now inverts FAS
+bytes 2 and 3 of one frame in place of byte 0, so a FAS-error frame carries ``F6 F6 09 D7 28`` and
+its LLM. A frame aligner that checks only 32 of the 48 FAS bits, as G.709's multilane annex
+allows, may leave byte 0 out, but it must check the OA1 to OA2 transition. The ID register reads
+``0x4F54_0002``, so that software can tell release 1.5 from releases 1.0 to 1.4, which read
+``0x4F54_0001``. Nothing else changes at any port. The RTL, model and bench change is
+``eco/eco2/``, applied on top of functional ECO 1's patched copy.
+
+``flow/eco2_1_5.tcl`` reads release 1.4's final database. ``scripts/eco2_plan.py`` finds by query
+the slot tag registers that overhead insertion reads, the FAS byte and read-data registers, the
+AXI ports and the free spares, with each register's QN polarity taken from the netlist. It checks
+each new function over all values of its inputs before anything changes. The stage rewired 41
+spares:
+
+- The gates of FAS byte 0 take ties in place of the FAS error.
+- The 16 D pins of bytes 2 and 3 take their old value folded with the FAS error in a frame start,
+  shared out over five spare buffers.
+- Read data bits 0 and 1 take the ID select under the read registers' own load condition.
+
+The stage routed only the 88 nets whose pins changed, with every other net held, and no cell was
+added, removed, moved or resized. The mask list (``otu4_tx_mask_list.csv``) finds every base layer
+equal to release 1.4's and 13 masks changed (M1 to M7 and V1 to V6). Release 1.5's spare table
+marks the used spares with their connections.
+
+The first layout failed the sign-off's electrical check on 16 slews, because one gate drove all 16
+folds. The spare buffers and a slew stop in the stage fixed it (``runs/12_release_1_5.rst``). The
+bench's new run ``fas_error_and_id`` and ECO 2's far-end checks fail on release 1.4's RTL
+(``make eco2-bench-on-1.4``). ``make eco2-faults`` shows the bench catching the two faults of the
+plan's review planted in the RTL, which are the ID select folded in from the address alone and the
+FAS error taken from the AXI request.
+
+Release 1.5's sign-off configuration is ``signoff/otu4_tx_1_5.toml``. It holds the locked limits,
+release 1.4's modes, ECO 2's patched copy and a frozen table against release 1.4's final DEF
+(ports, pins, pin order, outline, base layers and clock tree, with no exception). Its goals are
+cell area at most 9,548.3 um2, power at most 105.8 mW, hold at least 10 ps, setup at least 100 ps
+and no cell added, removed, resized or moved.
+
+The release commit is ``81e8f56``, and ``signoff run signoff/otu4_tx_1_5.toml --release`` on it
+gave ``SIGNOFF PASS`` in run R12, with 31 checks passed and nothing pending. It measured setup
+slack of +150.2 ps, hold of +12.4 ps, 9,548.2 um2 of cells and 105.705 mW at the workload, core_clk
+insertion of 326.3 ps and skews of 42.4, 12.3 and 21.0 ps (core, axi, ser) at SS. Release 1.5
+replaced release 1.4 as the release only then, and release 1.4 stays the hand-off of the base
+layers.
+
+To build release 1.5, you run ``make release-1.5``. It builds release 1.4 if needed, runs the
+metal-only stage and writes the final database and every hand-off view, with the mask list, in
+``build/release_1_5/``. ``make signoff-1.5`` signs it off and runs the own checks, hand-off checks
+and path report on its layout. ``make eco2-drc`` runs further DRC seeds, and
+``make eco2-windows`` lists the windows that the rewired nets and used spares touch with the run
+that drew each. ``make eco2-test``, ``make eco2-bench-on-1.4`` and ``make eco2-faults`` run ECO 2's
+bench on its patched copy, on release 1.4's RTL and on the two planted faults.
+
+Release 1.4
+===========
+
+Release 1.4 puts spare cells into release 1.3's base layers, so that a defect found once the
+chip's base masks are made can be fixed by rewiring alone. ``flow/spare_1_4.tcl`` reads release
+1.3's final database and puts a cluster into every 19.44 um tile whose fill has room clear of the
+signal wires on M1 and M2. A cluster holds three inverters, a buffer, two NAND2, two NOR2, AOI22,
+OAI22, XOR2, XNOR2 and AO22, with a tie-high and a tie-low cell, in the kit's smallest regular-Vt
+sizes. Twelve tiles of control logic get a second cluster of gates. A tile also gets one scan flop
+of the design's kind where an ungated core_clk leaf with hold headroom has a sink within 10 um,
+and the flop's clock joins that leaf. Every spare input is tied (D, SI and SE of the flops low),
+every output is open, and every cell and net is named ``spare_`` and its tile. The spares are
+routed with every other net held, so no placed cell moved, no wire of the function changed and no
+hold cell was added. In all, 1,150 cells in 61 tiles with 55 flops take 99.9 um2. The spare table
+(``otu4_tx_spare_cells.csv``) is a hand-off view, and ``doc/integration.rst`` says how a
+metal-only fix uses it. ``doc/floorplan.rst`` gives the plan and its rules.
+
+A trial in seven tiles ran the sign-off's structure, equiv, rtl, gatesim, constrained,
+electrical, frozen and lvs checks and the own checks first. Only ``frozen`` rejected anything, the
+spare flops as new clock-tree sinks, and its exception was written from that output. The first
+full layout passed its sign-off but had let the router move 84 nets of the function out of the
+spares' way, and that layout was built again (``runs/11_release_1_4.rst``).
+
+Release 1.4's sign-off configuration is ``signoff/otu4_tx_1_4.toml``. It holds the locked limits,
+release 1.3's modes and a frozen table against release 1.3's final DEF (ports, pins, pin order,
+outline, placement and clock tree, except the spare flops). Its goals are cell area at most
+9,637.3 um2, power at most 106.128 mW, hold at least 10 ps, setup at least 100 ps and no cell
+moved or removed. The release commit is ``ab855ee``, and
+``signoff run signoff/otu4_tx_1_4.toml --release`` on it gave ``SIGNOFF PASS`` (run R11), with
+setup slack +150.3 ps, hold +12.4 ps, 9,548.2 um2 of cells and 105.689 mW at the workload, core_clk
+insertion of 326.3 ps and skews of 42.8, 12.3 and 21.0 ps (core, axi, ser) at SS.
+
+To build release 1.4, you run ``make release-1.4``. It builds release 1.3 if needed, runs the
+spare stage and writes the final database and every hand-off view, with the spare table, in
+``build/release_1_4/``. ``make signoff-1.4`` signs it off and runs the own checks, hand-off checks
+and path report on its layout. ``make spare-drc`` runs further DRC seeds, and
+``make spare-windows`` lists the windows that the spares touch with the run that drew each.
+
+Release 1.3
+===========
+
+Release 1.3 closes a hole in the shift timing of releases 1.0 to 1.2. Their shift constraints
+hold ``scan_en`` at 1 by case analysis. At a clock gate's SE pin that constant disables the kit's
+rising CLK to GCLK arc, so the 8,960 flops behind the 57 clock gates got no rising scan_clk edge.
+Nothing that they launch or capture was timed in shift, nor any SE pin in any mode. Release 1.3's
+shift constraints (``constraints/otu4_tx_shift_1_3.sdc``) leave ``scan_en`` free and time it from
+the port into every SE pin with the scan budget of 2.0 ns and 0 ps. One ``shift`` mode therefore
+times the shift cycles and the capture cycle at SI, D and SE of every flop, ENA and SE of every
+gate and D of each lockup latch.
+
+On release 1.2's layout the new constraints showed no setup or hold miss at SS or FF in any class,
+so release 1.3 is that layout unchanged. ``flow/release_1_3.tcl`` times release 1.2's final
+database in both modes, stops on any miss, and writes it as release 1.3's stage, and its final DEF
+equals release 1.2's (``e5c7ec56...``). No cell, clock root or tree changed. The hand-off shift
+constraints are written anew from the new mode, and the other views equal release 1.2's. The own
+check ``scan timing`` (``scripts/scan_timing.py``) counts every chain member, lockup latch and
+clock gate with a rising scan_clk and setup and hold checks at its scan pins at SS and FF. It
+fails on release 1.2's constraints (6,823 of 15,783 chain members with a rising edge, no SE pin
+timed) and passes on release 1.3's. The sign-off's own ``constrained`` check had passed release
+1.2's shift mode.
+
+Release 1.3's sign-off configuration is ``signoff/otu4_tx_1_3.toml``, with the locked limits, its
+own two modes, a frozen table and goals. The sign-off refuses release 1.2's final DEF as the start
+of release 1.3, whose final DEF is the same file ("frozen.start is the final layout itself"), and
+cannot read release 1.2's database. Its ``frozen`` check therefore starts from release 1.2's final
+netlist and holds the ports, every cell and connection, the clock tree and the logic. Placement,
+cells and fill, pins, pin order, outline and wires are held by ``make release-defs``, which
+compares release 1.3's final DEF with release 1.2's released one by sha256. That split stands in
+``signoff/pending`` as ``release_1_3_frozen_layout``. The goals are hold at least 10 ps, setup at
+least 100 ps, cell area at most 9,495.5 um2 and power at most 106.128 mW. The release commit is
+``cad1edd``, and ``signoff run signoff/otu4_tx_1_3.toml --release`` on it gave ``SIGNOFF PASS``
+(run R10).
+
+To build release 1.3, you run ``make release-1.3``, which writes it in ``build/release_1_3/``, and
+``make signoff-1.3`` signs it off.
+
+Release 1.2
+===========
+
+Release 1.2 is a new layout of release 1.1's function, built to take back the area of hold
+repair. It lays out the same patched copy and synthesis as release 1.1, with no RTL or bench
+change, at release 1.1's outline, ports, pins, pin order and PHY views. Release 1.1 met hold at FF
+with 13,014 hold buffers (1,026.8 um2, 0.82 mW), and release 1.2 meets it with 2,406 hold cells
+(154.2 um2, 0.13 mW at the workload). The causes and the fixes are in ``runs/09_release_1_2.rst``:
+
+- The chains are ordered again once the clock tree is built, inside each clock domain by clock
+  leaf, so that a shift hop stays within one leaf net or goes from a later leaf to an earlier one.
+  Hops into a later leaf drew 55% of release 1.1's hold buffers.
+- Hold repair may use the kit's hold cells HB2xp67 to HB4xp67 and swaps each new cell down to the
+  smallest one that still meets the target, HB1xp67 included. It keeps 110 ps of setup margin on
+  every path it slows, and setup repair never sees the hold cells.
+- The router's hold repair is kept to the ends that miss its target. On release 1.0's routed
+  database it had given 2,149 buffers to 46 ends below the target (``tools/README.rst``).
+- The chain table for the tester is ``build/release_1_2/handoff/otu4_tx_scan_chains.csv``, and the
+  own scan check traces it in the hand-off netlist.
+
+These changes sit behind the release setting ``PNR_RELEASE``, whose default builds releases 1.0
+and 1.1 exactly as released, and ``make signoff`` checks both final DEFs against R07's and R08's.
+Release 1.2's sign-off configuration is ``signoff/otu4_tx_1_2.toml``, with the locked limits and a
+frozen table against release 1.1's layout (ports, pins, pin order, outline). Its goals are set
+from the hold-cell count: cell area at most 9,812.8 um2, power at most 106.448 mW, hold at least
+10 ps and setup at least 100 ps. The own ``hold cells`` check holds the count and the hold cells'
+power at half of release 1.1's.
+
+The release commit is ``6c022d9``, and ``signoff run signoff/otu4_tx_1_2.toml --release`` on it
+gave ``SIGNOFF PASS`` (run R09). Its shift constraints, like those of releases 1.0 and 1.1, hold
+``scan_en`` at 1 and so leave the flops behind clock gates and every SE pin untimed (see release
+1.3).
+
+To build release 1.2, you run ``make release-1.2``, which writes it with the scan chain table in
+``build/release_1_2/``, and ``make signoff-1.2`` signs it off.
+
+Release 1.1
+===========
+
+Release 1.1 is functional ECO 1 on release 1.0's final layout. FEC encoder 5 computes the parity
+of codeword 5 of row 0 with OA2 (``28``) in FAS byte 5, while the byte is still sent as the LLM, as
+if the LLM were written in after the FEC. Release 1.0 computed that parity over the LLM, so a far
+end that puts OA2 back before decoding corrected one symbol in every frame whose LLM is not 40.
+Only those 16 parity bytes change at the ports (``doc/interface.rst``). The RTL and test changes
+are the patches in ``eco/eco1/``, which make applies to a copy. ``flow/eco1.tcl`` adds 12 cells in
+a fill window of release 1.0's final database, with no placed cell moved and 30 nets rerouted.
+
+The release commit is ``03641be``. ``signoff run signoff/otu4_tx_eco1.toml --release`` on it gave
+``SIGNOFF PASS`` (31 checks passed, nothing pending), with the frozen table against release 1.0's
+layout and the ECO's goals passing. The own checks, ``make handoff-check`` and
+``make path-report`` passed on the ECO's layout. The ECO's own path now limits setup, at +105.1 ps
+against R07's +150.5 ps. Release 1.1 meets hold at FF with 13,014 hold buffers. Its shift mode
+leaves the flops behind clock gates and every SE pin untimed, as release 1.2's does. The sign-off
+DRC sample of run R08 drew 4 of the 7 windows that the ECO touches. A further
+``--only drc --seed 3`` run on its layout drew the other 3, all clean
+(``runs/10_release_1_3.rst``).
+
+To build release 1.1, you run ``make eco1``, which writes it in ``build/eco1/``, and
+``make signoff-1.1`` signs it off. ``make eco1-bench-on-1.0`` runs the ECO's bench on release
+1.0's RTL, which must fail.
+
+Release 1.0
+===========
+
+The release commit of release 1.0 is ``e41568d``, signed off in run R07 (``runs/07_release.rst``)
+with ``SIGNOFF PASS``, 30 checks and nothing pending, setup +150.5 ps, hold +14.5 ps and IR drop
+0.71%. The RTL is frozen at commit ``259f71f`` with ``LANE_FIFO_DEPTH`` = 8, and release 1.0's
+RTL, flow scripts and constraints build it unchanged since. Release 1.2's changes sit behind the
+release setting, and release 1.0's rebuilt final DEF still equals R07's. Its shift mode leaves the
+flops behind clock gates and every SE pin untimed, as release 1.2's does.
+
+To build release 1.0, you run ``make handoff``, which writes the layout and every hand-off view in
+``build/handoff/``, and ``make signoff-1.0`` signs it off.

@@ -29,7 +29,7 @@ the sign-off extracts, unless the row names another target. `signoff run
 signoff/otu4_tx_1_5.toml --release` in the working build gave `SIGNOFF PASS` (31 checks passed and nothing pending),
 with its goals and frozen table; the own checks, `make handoff-check` and `make path-report`
 passed on its layout. Release 1.5 is the release: release 1.4's base layers with a new metal
-revision (see Release 1.5). Release 1.4 stays the hand-off of the chip's base layers, so the
+revision (see `doc/releases.rst`). Release 1.4 stays the hand-off of the chip's base layers, so the
 placement, outline, pins and cells are release 1.4's, and release 1.3's shift and capture
 constraints apply.
 
@@ -37,7 +37,7 @@ constraints apply.
 |---|---|---|---|
 | core_clk, ser_clk, axi_clk periods | 1.000, 1.431, 2.000 ns | met, setup slack +150.2 ps (func, SS), +795.7 ps (shift, SS) | sign-off `slack` |
 | hold, every mode and corner | 0 ps, and the flow's 10 ps margin | +12.4 ps (shift, TT), +13.3 ps (shift, SS), +12.8 ps (FF, both modes) | sign-off `slack` |
-| scan ends timed in shift: chain members, lockup latches, clock gates | every one, at SS and FF | {{SCAN_TIMING}} | `scripts/scan_timing.py` (own check) |
+| scan ends timed in shift: chain members, lockup latches, clock gates | every one, at SS and FF | all 15,783 chain members, 3 lockup latches and 57 clock gates, at SS and FF | `scripts/scan_timing.py` (own check) |
 | skew per domain | 80 ps | core 42.4, axi 12.3, ser 21.0 ps (SS) | `scripts/clock_report.tcl` |
 | insertion delay | 350 ps core and ser, 420 ps axi | core 326.3, ser 211.9, axi 311.9 ps (SS, late) | `scripts/clock_report.tcl` |
 | axi_clk leaves against core_clk leaves | 40 ps | 7.0 ps (SS) | `scripts/clock_report.tcl` |
@@ -61,85 +61,93 @@ constraints apply.
 | spare cells: used ones as their table rows, free ones tied, ties | 16 loads per tie | 41 used as their rows give, 1,109 free with every input tied and output open | `scripts/spare_cells.py` (own check) |
 | functional insertion and skew against release 1.4's | within 2 ps | +0.2 ps at most | `scripts/release_compare.py` (own check) |
 | lane spread against release 1.4's | within 1 ps | 0.0 ps | `scripts/release_compare.py` (own check) |
-| hold cells against release 1.1's 13,014 and 0.823 mW | at most half | {{HOLD_CELLS}} | `scripts/hold_cells.py` (own check) |
+| hold cells against release 1.1's 13,014 and 0.823 mW | at most half | 2,406 hold cells, 0.130 mW | `scripts/hold_cells.py` (own check) |
 
 The per-lane table for the PHY owner is `doc/lane_table.rst`, and the integrator's guide is
 `doc/integration.rst`.
 
-## Release 1.5
+## Building and testing
 
-Release 1.5 is release 1.4's first metal revision: release 1.4's base layers, spare cells
-included, with new metal and vias. A FAS error request (ERR_INSERT bit 0) now inverts FAS bytes 2
-and 3 of one frame in place of byte 0, so a FAS-error frame carries `F6 F6 09 D7 28` and its LLM.
-A frame aligner that checks only 32 of the 48 FAS bits, as G.709's multilane annex allows, may
-leave byte 0 out, but it must check the OA1 to OA2 transition. The ID register reads
-`0x4F54_0002`, so that software can tell release 1.5 from releases 1.0 to 1.4, which read
-`0x4F54_0001`. Nothing else changes at any port. The RTL, model and bench change is
-`eco/eco2/`, applied on top of functional ECO 1's patched copy.
+The test command, which CI runs, is:
 
-`flow/eco2_1_5.tcl` reads release 1.4's final database, and `scripts/eco2_plan.py` finds the slot
-tag registers that overhead insertion reads, the FAS byte and read-data registers, the AXI ports
-and the free spares by query, with each register's QN polarity from the netlist, and checks each
-new function over all values of its inputs before anything changes. The stage rewired 41 spares:
-byte 0's gates take ties in place of the FAS error, the 16 D pins of bytes 2 and 3 take their old
-value folded with the FAS error in a frame start (shared out over five spare buffers), and read
-data bits 0 and 1 take the ID select under the read registers' own load condition. It routed only
-the 88 nets whose pins changed, with every other net held, and no cell was added, removed, moved
-or resized. The mask list (`otu4_tx_mask_list.csv`) finds every base layer equal to release 1.4's
-and 13 masks changed: M1 to M7 and V1 to V6. Release 1.5's spare table marks the used spares with
-their connections.
+    make test
 
-The first layout failed the sign-off's electrical check on 16 slews, since one gate drove all 16
-folds; the spare buffers and a slew stop in the stage fixed it (`runs/12_release_1_5.rst`). The
-bench's new run `fas_error_and_id` and ECO 2's far-end checks fail on release 1.4's RTL (`make
-eco2-bench-on-1.4`), and `make eco2-faults` shows the bench catching the two faults of the plan's
-review planted in the RTL: the ID select folded in from the address alone, and the FAS error taken
-from the AXI request.
+It checks the README and the documents for unfilled template fields (`tests/doc_fields.sh`), and
+runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, the `lock`,
+`design` and `bench` checks of release 1.1's and release 1.5's patched copies, and then release
+1.2's synthesis (ECO 1's patched copy) and placement on the L floorplan with the count of
+cells as placed, which releases 1.3 to 1.5 keep, equivalence of the placed netlist with that RTL,
+the sign-off command's early checks on the placed design with release 1.5's configuration, and
+the floorplan and scan check. Release 1.0's placement is checked by its rebuild in `make signoff`.
+Its last line counts the steps that passed and failed.
 
-Release 1.5's sign-off configuration is `signoff/otu4_tx_1_5.toml`, with the locked limits, release
-1.4's modes, ECO 2's patched copy, a frozen table against release 1.4's final DEF (ports, pins, pin
-order, outline, base layers and clock tree, no exception) and goals of cell area at most 9,548.3
-um2, power at most 105.8 mW, hold at least 10 ps, setup at least 100 ps and no cell added, removed,
-resized or moved.
+| target | what it builds or checks |
+|---|---|
+| `make synth` | synthesized netlist, `build/syn/` |
+| `make place` | floorplan, scan, placement and the cell count, `build/pnr/2_place.*` |
+| `make layout` | clock trees, routing, ECO, final database and GDS, `build/pnr/` |
+| `make handoff` | the layout and every hand-off view, `build/handoff/` |
+| `make eco1` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's final database and every hand-off view, `build/eco1/` |
+| `make release-1.2` | release 1.2: a new layout of the patched copy, every hand-off view and the scan chain table, `build/release_1_2/` |
+| `make release-1.3` | release 1.3: release 1.2's layout timed with the new shift constraints and written unchanged, every hand-off view and the scan chain table, `build/release_1_3/` |
+| `make release-1.4` | release 1.4: release 1.3's layout with spare cells in its fill, every hand-off view, the scan chain table and the spare table, `build/release_1_4/` |
+| `make release-1.5` | release 1.5: release 1.4's layout with ECO 2 made from its spares in metal and vias, every hand-off view, the scan chain table, the spare table with the used spares and the mask list, `build/release_1_5/` |
+| `make signoff` | every release rebuilt, the final DEFs of releases 1.0 to 1.5 compared with the released ones (`make release-defs`), release 1.5 signed off, then its own checks, `make handoff-check` and `make path-report` |
+| `make signoff-all` | `make signoff`, then releases 1.0 to 1.4 signed off as many at a time as the memory holds, the checks of releases 1.3 and 1.4 and `make scan-timing-on-1.2` |
+| `make signoff-1.0` to `make signoff-1.5` | one release's sign-off and checks |
+| `make eco2-drc`, `make eco2-windows` | further DRC seeds of release 1.5, and the windows that its rewired nets and used spares touch with the run that drew each |
+| `make eco2-test`, `make eco2-bench-on-1.4`, `make eco2-faults` | ECO 2's bench on its patched copy, on release 1.4's RTL (which must fail), and on the two faults of its review planted in the RTL (each must fail) |
+| `make spare-drc`, `make spare-windows` | further DRC seeds of release 1.4, and the windows that its spares touch with the run that drew each |
+| `make scan-timing` | the count of scan ends that release 1.3's shift mode times, at SS and FF (`scripts/scan_timing.py`) |
+| `make scan-timing-on-1.2` | the same count on release 1.2's shift constraints, which must fail |
+| `make hold-cells` | the hold-cell count of release 1.2 (and 1.3) against release 1.1's, at half of its count and power (`scripts/hold_cells.py`) |
+| `make eco1-bench-on-1.0` | the ECO's bench on release 1.0's RTL, which must fail |
+| `make handoff-check` | the hand-off views read back against the layout and the kit |
+| `make path-report` | the worst path of each class at SS and FF in both modes, for the run records |
+| `make picture` | the picture above, `build/pnr/units.png` |
 
-The release commit is `81e8f56`, and `signoff run signoff/otu4_tx_1_5.toml --release` on it gave
-`SIGNOFF PASS` (run R12). Release 1.5 replaced release 1.4 as the release only then; release 1.4
-stays the hand-off of the base layers.
+Every stage is redone only when the content of its inputs changes, and each reads only its input
+database and committed files, so a clean build and a rebuilt one give the same layout. `build/`
+holds every result and is never committed.
 
-To build and sign off each release:
+## Building and signing off a release
 
-- Release 1.5: `make release-1.5` builds release 1.4 if needed, runs the metal-only stage and
-  writes the final database and every hand-off view, with the mask list, in `build/release_1_5/`,
-  and `make signoff-1.5` signs it off and runs the own checks, hand-off checks and path report on
-  its layout. `make eco2-drc` runs further DRC seeds and `make eco2-windows` lists the windows that
-  the rewired nets and used spares touch with the run that drew each. `make eco2-test`,
-  `make eco2-bench-on-1.4` and `make eco2-faults` run ECO 2's bench on its patched copy, on release
-  1.4's RTL and on the two planted faults. Its release run is R12 on commit `81e8f56` (final DEF
-  sha256 `afa4286d...`).
-- Release 1.4: `make release-1.4` builds release 1.3 if needed, runs the spare stage and writes
-  the final database and every hand-off view in `build/release_1_4/`, and `make signoff-1.4` signs
-  it off and runs the own checks, hand-off checks and path report on its layout. `make spare-drc`
-  runs further DRC seeds and `make spare-windows` lists the windows that the spares touch with the
-  run that drew each. Its release run is R11 on commit `ab855ee` (final DEF sha256 `8214a89d...`).
-- Release 1.3: `make release-1.3` and `make signoff-1.3`, in `build/release_1_3/`. Its release run
-  is R10 on commit `cad1edd` (final DEF sha256 `e5c7ec56...`, release 1.2's).
-- Release 1.2: `make release-1.2` and `make signoff-1.2`, in `build/release_1_2/`. Its release run
-  is R09 on commit `6c022d9` (final DEF sha256 `e5c7ec56...`).
-- Release 1.1: `make eco1` and `make signoff-1.1`, in `build/eco1/`. Its release run is R08 on
-  commit `03641be` (final DEF sha256 `6caf2083...`).
-- Release 1.0: `make handoff` and `make signoff-1.0`, in `build/handoff/`. Its release run is R07
-  on commit `e41568d` (final DEF sha256 `94048b39...`).
-- `make signoff` rebuilds every release from a clean checkout (releases 1.0 and 1.2 laid out side
-  by side, release 1.1's ECO, release 1.3's stage, release 1.4's and release 1.5's), compares the
-  final DEFs of releases 1.0 to 1.5 with the released ones (`make release-defs`), and signs off
-  the current release, 1.5, with its own checks, `make handoff-check` and `make path-report`.
-- `make signoff-all` does the same and then signs off releases 1.0 to 1.4 too, as many at a time
-  as the free memory holds at 29 GB each (one at a time on a machine of 48 GB), with the checks of
-  releases 1.3 and 1.4 and `make scan-timing-on-1.2`. The figures of the earlier releases in their
-  sections come from their own release runs (R07 to R11); signing off six releases in turn takes
-  more than four hours.
+Release 1.5 is built with `make release-1.5`, which builds release 1.4 if needed, runs the
+metal-only stage and writes the final database and every hand-off view, with the mask list, in
+`build/release_1_5/`. `make signoff-1.5` signs it off and runs the own checks, hand-off checks and
+path report on its layout. `make eco2-drc` runs further DRC seeds and `make eco2-windows` lists the
+windows that the rewired nets and used spares touch with the run that drew each. `make eco2-test`,
+`make eco2-bench-on-1.4` and `make eco2-faults` run ECO 2's bench on its patched copy, on release
+1.4's RTL and on the two planted faults. Its release run is R12 on commit `81e8f56` (final DEF
+sha256 `afa4286d...`).
 
-Open, missed or estimated, as the run records say:
+Each release's build target writes the views that chip integration receives: the GDS, the LEF
+abstract, the netlist, the SPEF, timing views at SS, TT and FF, self-contained constraints for each
+mode and corner, and the PHY black-box views, which are also kept in `views/` and are the same for
+every release. Release 1.4's views add the spare table. `doc/integration.rst` says how each view
+is made and what it serves.
+
+The earlier releases are built and signed off as `doc/releases.rst` describes:
+
+- Release 1.4: `make release-1.4` and `make signoff-1.4` (run R11, commit `ab855ee`).
+- Release 1.3: `make release-1.3` and `make signoff-1.3` (run R10, commit `cad1edd`).
+- Release 1.2: `make release-1.2` and `make signoff-1.2` (run R09, commit `6c022d9`).
+- Release 1.1: `make eco1` and `make signoff-1.1` (run R08, commit `03641be`).
+- Release 1.0: `make handoff` and `make signoff-1.0` (run R07, commit `e41568d`).
+
+`make signoff` rebuilds every release from a clean checkout (releases 1.0 and 1.2 laid out side by
+side, release 1.1's ECO, release 1.3's stage, release 1.4's and release 1.5's), compares the final
+DEFs of releases 1.0 to 1.5 with the released ones (`make release-defs`), and signs off the current
+release, 1.5, with its own checks, `make handoff-check` and `make path-report`.
+
+`make signoff-all` does the same and then signs off releases 1.0 to 1.4 too, as many at a time as
+the free memory holds at 29 GB each (one at a time on a machine of 48 GB), with the checks of
+releases 1.3 and 1.4 and `make scan-timing-on-1.2`. Signing off six releases in turn takes more
+than four hours.
+
+## Open items
+
+These items are open, missed or estimated, as the run records say:
 
 - The clean `make signoff SIGNOFF_FLAGS=--release` of `3133df4` (main with release 1.4 as the
   release, fresh clone, empty HOME, 8 threads) ran to its end in 129 min with exit status 0: every
@@ -215,179 +223,6 @@ Open, missed or estimated, as the run records say:
 - Two surviving mutants are equivalent and two change nothing a port can show
   (`doc/design_review.rst`).
 
-## Release 1.4
-
-Release 1.4 puts spare cells into release 1.3's base layers, so that a defect found once the
-chip's base masks are made can be fixed by rewiring alone. `flow/spare_1_4.tcl` reads release
-1.3's final database and puts a cluster into every 19.44 um tile whose fill has room clear of the
-signal wires on M1 and M2: three inverters, a buffer, two NAND2, two NOR2, AOI22, OAI22, XOR2,
-XNOR2 and AO22, with a tie-high and a tie-low cell, in the kit's smallest regular-Vt sizes. Twelve
-tiles of control logic get a second cluster of gates. A tile also gets one scan flop of the
-design's kind where an ungated core_clk leaf with hold headroom has a sink within 10 um, and the
-flop's clock joins that leaf. Every spare input is tied, D, SI and SE of the flops low, every
-output is open, and every cell and net is named `spare_` and its tile. The spares are routed with
-every other net held, so no placed cell moved, no wire of the function changed and no hold cell
-was added. In all, 1,150 cells in 61 tiles with 55 flops take 99.9 um2. The spare table
-(`otu4_tx_spare_cells.csv`) is a hand-off view, and `doc/integration.rst` says how a metal-only
-fix uses it. `doc/floorplan.rst` gives the plan and its rules.
-
-A trial in seven tiles ran the sign-off's structure, equiv, rtl, gatesim, constrained,
-electrical, frozen and lvs checks and the own checks first. Only `frozen` rejected anything, the
-spare flops as new clock-tree sinks, and its exception was written from that output. The first
-full layout passed its sign-off but had let the router move 84 nets of the function out of the
-spares' way, and that layout was built again (`runs/11_release_1_4.rst`).
-
-Release 1.4's sign-off configuration is `signoff/otu4_tx_1_4.toml`, with the locked limits,
-release 1.3's modes, a frozen table against release 1.3's final DEF (ports, pins, pin order,
-outline, placement and clock tree, except the spare flops) and goals of cell area at most 9,637.3
-um2, power at most 106.128 mW, hold at least 10 ps, setup at least 100 ps and no cell moved or
-removed. The release commit is `ab855ee`, and `signoff run signoff/otu4_tx_1_4.toml --release` on
-it gave `SIGNOFF PASS` (run R11), with setup slack +150.3 ps, hold +12.4 ps, 9,548.2 um2 of cells
-and 105.689 mW at the workload, core_clk insertion of 326.3 ps and skews of 42.8, 12.3 and 21.0 ps
-(core, axi, ser) at SS.
-
-## Release 1.3
-
-Release 1.3 closes a hole in the shift timing of releases 1.0 to 1.2. Their shift constraints
-hold `scan_en` at 1 by case analysis. At a clock gate's SE pin that constant disables the kit's
-rising CLK to GCLK arc, so the 8,960 flops behind the 57 clock gates got no rising scan_clk edge,
-and nothing that they launch or capture was timed in shift, nor any SE pin in any mode. Release
-1.3's shift constraints (`constraints/otu4_tx_shift_1_3.sdc`) leave `scan_en` free and time it
-from the port into every SE pin with the scan budget of 2.0 ns and 0 ps, so one `shift` mode
-times the shift cycles and the capture cycle at SI, D and SE of every flop, ENA and SE of every
-gate and D of each lockup latch.
-
-On release 1.2's layout the new constraints showed no setup or hold miss at SS or FF in any class,
-so release 1.3 is that layout unchanged: `flow/release_1_3.tcl` times release 1.2's final database
-in both modes, stops on any miss, and writes it as release 1.3's stage, and its final DEF equals
-release 1.2's (`e5c7ec56...`). No cell, clock root or tree changed. The hand-off shift constraints
-are written anew from the new mode, and the other views equal release 1.2's. The own check
-`scan timing` (`scripts/scan_timing.py`) counts every chain member, lockup latch and clock gate
-with a rising scan_clk and setup and hold checks at its scan pins at SS and FF. It fails on release
-1.2's constraints (6,823 of 15,783 chain members with a rising edge, no SE pin timed) and passes
-on release 1.3's. The sign-off's own `constrained` check had passed release 1.2's shift mode.
-
-Release 1.3's sign-off configuration is `signoff/otu4_tx_1_3.toml`, with the locked limits, its
-own two modes, a frozen table and goals. The sign-off refuses release 1.2's final DEF as the start
-of release 1.3, whose final DEF is the same file ("frozen.start is the final layout itself"), and
-cannot read release 1.2's database, so its `frozen` check starts from release 1.2's final netlist
-and holds the ports, every cell and connection, the clock tree and the logic. Placement, cells and
-fill, pins, pin order, outline and wires are held by `make release-defs`, which compares release
-1.3's final DEF with release 1.2's released one by sha256. That split stands in `signoff/pending`
-as `release_1_3_frozen_layout`. The goals are hold at least 10 ps, setup at least 100 ps, cell
-area at most 9,495.5 um2 and power at most 106.128 mW. The release commit is `cad1edd`, and `signoff run signoff/otu4_tx_1_3.toml
---release` on it gave `SIGNOFF PASS` (run R10).
-
-## Release 1.2
-
-Release 1.2 is a new layout of release 1.1's function, built to take back the area of hold
-repair. It lays out the same patched copy and synthesis as release 1.1, with no RTL or bench
-change, at release 1.1's outline, ports, pins, pin order and PHY views (`make release-1.2`,
-`build/release_1_2/`). Release 1.1 met hold at FF with 13,014 hold buffers (1,026.8 um2, 0.82 mW);
-release 1.2 meets it with 2,406 hold cells (154.2 um2, 0.13 mW at the workload). The causes and
-the fixes are in `runs/09_release_1_2.rst`:
-
-- The chains are ordered again once the clock tree is built, inside each clock domain by clock
-  leaf, so that a shift hop stays within one leaf net or goes from a later leaf to an earlier one.
-  Hops into a later leaf drew 55% of release 1.1's hold buffers.
-- Hold repair may use the kit's hold cells HB2xp67 to HB4xp67 and swaps each new cell down to the
-  smallest one that still meets the target, HB1xp67 included. It keeps 110 ps of setup margin
-  on every path it slows, and setup repair never sees the hold cells.
-- The router's hold repair is kept to the ends that miss its target. On release 1.0's routed
-  database it had given 2,149 buffers to 46 ends below the target (`tools/README.rst`).
-- The chain table for the tester is `build/release_1_2/handoff/otu4_tx_scan_chains.csv`, and the
-  own scan check traces it in the hand-off netlist.
-
-These changes sit behind the release setting `PNR_RELEASE`, whose default builds releases 1.0
-and 1.1 exactly as released, and `make signoff` checks both final DEFs against R07's and R08's.
-Release 1.2's sign-off configuration is `signoff/otu4_tx_1_2.toml`, with the locked limits, a
-frozen table against release 1.1's layout (ports, pins, pin order, outline) and goals set from
-the hold-cell count: cell area at most 9,812.8 um2, power at most 106.448 mW, hold at least 10 ps
-and setup at least 100 ps. The own `hold cells` check holds the count and the hold cells' power
-at half of release 1.1's.
-
-The release commit is `6c022d9`, and `signoff run signoff/otu4_tx_1_2.toml --release` on it gave
-`SIGNOFF PASS` (run R09). Its shift constraints, like those of releases 1.0 and 1.1, hold
-`scan_en` at 1 and so leave the flops behind clock gates and every SE pin untimed (see release
-1.3).
-
-## Release 1.1
-
-Release 1.1 is functional ECO 1 on release 1.0's final layout. FEC encoder 5 computes the parity of
-codeword 5 of row 0 with OA2 (`28`) in FAS byte 5, while the byte is still sent as the LLM, as if
-the LLM were written in after the FEC. Release 1.0 computed that parity over the LLM, so a far end
-that puts OA2 back before decoding corrected one symbol in every frame whose LLM is not 40. Only
-those 16 parity bytes change at the ports (`doc/interface.rst`). The RTL and test changes are the
-patches in `eco/eco1/`, which make applies to a copy, and `flow/eco1.tcl` adds 12 cells in a fill
-window of release 1.0's final database, with no placed cell moved and 30 nets rerouted.
-
-The release commit is `03641be`. `signoff run signoff/otu4_tx_eco1.toml --release` on it gave
-`SIGNOFF PASS` (31 checks passed, nothing pending), with the frozen table against release
-1.0's layout and the ECO's goals passing. The own checks, `make handoff-check` and `make
-path-report` passed on the ECO's layout. The ECO's own path now limits setup: +105.1 ps against
-R07's +150.5 ps. Release 1.1 holds hold at FF with 13,014 hold buffers. Its shift mode leaves
-the flops behind clock gates and every SE pin untimed, as release 1.2's does. The sign-off DRC
-sample of run R08 drew 4 of the 7 windows that the ECO touches; a further `--only drc --seed 3`
-run on its layout drew the other 3, all clean (`runs/10_release_1_3.rst`).
-
-## Release 1.0
-
-The release commit of release 1.0 is `e41568d`, signed off in run R07 (`runs/07_release.rst`):
-`SIGNOFF PASS` with 30 checks and nothing pending, setup +150.5 ps, hold +14.5 ps, IR drop 0.71%.
-The RTL is frozen at commit `259f71f` with `LANE_FIFO_DEPTH` = 8, and release 1.0's RTL, flow
-scripts and constraints build it unchanged since: release 1.2's changes sit behind the release
-setting, and release 1.0's rebuilt final DEF still equals R07's. Its shift mode leaves the flops
-behind clock gates and every SE pin untimed, as release 1.2's does.
-
-`make handoff` builds the views that chip integration receives (`make eco1` for release 1.1, `make
-release-1.2` for release 1.2, `make release-1.3` for release 1.3, `make release-1.4` for release
-1.4, which adds the spare table): the GDS, the LEF abstract, the netlist, the SPEF, timing views
-at SS, TT and FF, self-contained constraints for each mode and corner, and the PHY black-box
-views, which are also kept in `views/` and are the same for all five releases. `doc/integration.rst` says how each view is made and what it serves.
-
-## Building and testing
-
-The test command, which CI runs, is:
-
-    make test
-
-It runs the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks, the
-`lock`, `design` and `bench` checks of release 1.1's and release 1.5's patched copies, and then
-release 1.2's synthesis (ECO 1's patched copy) and placement on the L floorplan with the count of
-cells as placed, which releases 1.3 to 1.5 keep, equivalence of the placed netlist with that RTL,
-the sign-off command's early checks on the placed design with release 1.5's configuration, and
-the floorplan and scan check. Release 1.0's placement is checked by its rebuild in `make signoff`.
-Its last line counts the steps that passed and failed.
-
-| target | what it builds or checks |
-|---|---|
-| `make synth` | synthesized netlist, `build/syn/` |
-| `make place` | floorplan, scan, placement and the cell count, `build/pnr/2_place.*` |
-| `make layout` | clock trees, routing, ECO, final database and GDS, `build/pnr/` |
-| `make handoff` | the layout and every hand-off view, `build/handoff/` |
-| `make eco1` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's final database and every hand-off view, `build/eco1/` |
-| `make release-1.2` | release 1.2: a new layout of the patched copy, every hand-off view and the scan chain table, `build/release_1_2/` |
-| `make release-1.3` | release 1.3: release 1.2's layout timed with the new shift constraints and written unchanged, every hand-off view and the scan chain table, `build/release_1_3/` |
-| `make release-1.4` | release 1.4: release 1.3's layout with spare cells in its fill, every hand-off view, the scan chain table and the spare table, `build/release_1_4/` |
-| `make release-1.5` | release 1.5: release 1.4's layout with ECO 2 made from its spares in metal and vias, every hand-off view, the scan chain table, the spare table with the used spares and the mask list, `build/release_1_5/` |
-| `make signoff` | every release rebuilt, the final DEFs of releases 1.0 to 1.5 compared with the released ones (`make release-defs`), release 1.5 signed off, then its own checks, `make handoff-check` and `make path-report` |
-| `make signoff-all` | `make signoff`, then releases 1.0 to 1.4 signed off as many at a time as the memory holds, the checks of releases 1.3 and 1.4 and `make scan-timing-on-1.2` |
-| `make signoff-1.0` to `make signoff-1.5` | one release's sign-off and checks |
-| `make eco2-drc`, `make eco2-windows` | further DRC seeds of release 1.5, and the windows that its rewired nets and used spares touch with the run that drew each |
-| `make eco2-test`, `make eco2-bench-on-1.4`, `make eco2-faults` | ECO 2's bench on its patched copy, on release 1.4's RTL (which must fail), and on the two faults of its review planted in the RTL (each must fail) |
-| `make spare-drc`, `make spare-windows` | further DRC seeds of release 1.4, and the windows that its spares touch with the run that drew each |
-| `make scan-timing` | the count of scan ends that release 1.3's shift mode times, at SS and FF (`scripts/scan_timing.py`) |
-| `make scan-timing-on-1.2` | the same count on release 1.2's shift constraints, which must fail |
-| `make hold-cells` | the hold-cell count of release 1.2 (and 1.3) against release 1.1's, at half of its count and power (`scripts/hold_cells.py`) |
-| `make eco1-bench-on-1.0` | the ECO's bench on release 1.0's RTL, which must fail |
-| `make handoff-check` | the hand-off views read back against the layout and the kit |
-| `make path-report` | the worst path of each class at SS and FF in both modes, for the run records |
-| `make picture` | the picture above, `build/pnr/units.png` |
-
-Every stage is redone only when the content of its inputs changes, and each reads only its input
-database and committed files, so a clean build and a rebuilt one give the same layout. `build/`
-holds every result and is never committed.
-
 ## What you need
 
 - The sign-off command `signoff`, which judges the block. Only its `SIGNOFF PASS` counts as
@@ -403,7 +238,7 @@ holds every result and is never committed.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/`, `tests/` | the testbench, unit tests, own checks' tests and their cases, and the faults planted in ECO 2's RTL (`tests/faults/`) |
+| `tb/`, `tests/` | the testbench, unit tests, own checks' tests and their cases, the check for unfilled document fields, and the faults planted in ECO 2's RTL (`tests/faults/`) |
 | `model/` | the Python reference model |
 | `constraints/` | SDC for the functional mode, the shift mode of releases 1.0 to 1.2 and the shift and capture mode of releases 1.3 to 1.5 |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, spare cells, the metal-only stage, finishing and hand-off scripts |
@@ -412,6 +247,6 @@ holds every result and is never committed.
 | `eco/` | functional ECO 1 and ECO 2: their RTL and test patches and their make rules |
 | `release/` | the make rules of releases 1.2 to 1.5, release 1.1's pin table, the clock and lane figures of releases 1.3 and 1.4 and the released DEFs' hashes |
 | `views/` | the PHY black-box views, generated from the final layout |
-| `doc/` | specification, interface, floorplan, integration guide, review table, PHY view, lane table |
+| `doc/` | specification, interface, floorplan, integration guide, review table, PHY view, lane table, releases |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the tools |
