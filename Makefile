@@ -133,12 +133,12 @@ test:
 	echo "test: bench of ECO 2"; \
 	if $(MAKE) --no-print-directory eco2-test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures eco2-bench"; fi; \
-	echo "test: synthesis and placement of release 1.2, which releases 1.3 to 1.5 keep"; \
+	echo "test: synthesis and placement of release 1.2, which releases 1.3 to 1.6 keep"; \
 	if $(MAKE) --no-print-directory release-1.2-place; then \
 	  passed=$$((passed + 1)); \
 	  for step in $(TEST_STEPS); do \
-	    echo "test: $$step of release 1.5's placement"; \
-	    if $(R12_MAKE) SIGNOFF_CONFIG=$(R15_CONFIG) $$step; then passed=$$((passed + 1)); \
+	    echo "test: $$step of release 1.6's placement"; \
+	    if $(R12_MAKE) SIGNOFF_CONFIG=$(R16_CONFIG) $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	  done; \
 	else \
@@ -187,31 +187,32 @@ own-checks:
 # Full sign-off from a clean checkout
 # Releases 1.0 and 1.2 are laid out side by side, functional ECO 1 is applied to release 1.0's
 # final database as release 1.1, release 1.3 takes release 1.2's final database, release 1.4
-# release 1.3's and release 1.5 release 1.4's, and the final layouts of releases 1.0 to 1.5 are
-# compared with the released ones. make signoff then signs off the current release, release 1.5,
+# release 1.3's, and releases 1.5 and 1.6 release 1.4's, and the final layouts of releases 1.0 to
+# 1.6 are compared with the released ones. make signoff then signs off the current release, 1.6,
 # with its own checks, the hand-off views read back and the worst paths. make signoff-all also
-# signs off releases 1.0 to 1.4, as many at a time as the free memory holds, each started once
-# SIGNOFF_PEAK_GB is free or after an hour of waiting for it, then runs the checks of releases 1.3
-# and 1.4 on their parasitics and the scan timing check on release 1.2's constraints, where it
-# must fail. Every step runs, also after one has failed. signoff-1.0 to signoff-1.5 take one
+# signs off releases 1.0 to 1.5, as many at a time as the free memory holds, each started once
+# SIGNOFF_PEAK_GB is free or after an hour of waiting for it, then runs the checks of releases 1.3,
+# 1.4 and 1.5 on their parasitics and the scan timing check on release 1.2's constraints, where it
+# must fail. Every step runs, also after one has failed. signoff-1.0 to signoff-1.6 take one
 # release each. SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 2
 # Peak resident memory of one sign-off run in GB: 28.4 for release 1.1's in the clean run of cad1edd (runs/10_release_1_3.rst)
 SIGNOFF_PEAK_GB ?= 29
-SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG) 1.4:$(R14_CONFIG)
+SIGNOFF_RUNS = 1.0:$(SIGNOFF_CONFIG) 1.1:$(ECO1_CONFIG) 1.2:$(R12_CONFIG) 1.3:$(R13_CONFIG) 1.4:$(R14_CONFIG) \
+  1.5:$(R15_CONFIG)
 .PHONY: signoff-all signoff-1.0 signoff-1.1 signoff-builds
 
 signoff-builds:
-	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.5
+	$(MAKE) --no-print-directory -j $(SIGNOFF_JOBS) handoff eco1 release-1.5 release-1.6
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-builds || status=1; \
 	$(MAKE) --no-print-directory release-defs || status=1; \
-	echo "signoff: release 1.5, $(R15_CONFIG), $$(date +%H:%M:%S)"; \
-	signoff run $(R15_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_1.5.log || status=1; \
-	$(MAKE) --no-print-directory checks-1.5 || status=1; \
+	echo "signoff: release 1.6, $(R16_CONFIG), $$(date +%H:%M:%S)"; \
+	signoff run $(R16_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff_1.6.log || status=1; \
+	$(MAKE) --no-print-directory checks-1.6 || status=1; \
 	exit $$status
 
 signoff-all:
@@ -239,6 +240,7 @@ signoff-all:
 	done; \
 	$(MAKE) --no-print-directory checks-1.3 || status=1; \
 	$(MAKE) --no-print-directory checks-1.4 || status=1; \
+	$(MAKE) --no-print-directory checks-1.5 || status=1; \
 	$(MAKE) --no-print-directory scan-timing-on-1.2 || status=1; \
 	exit $$status
 
@@ -337,3 +339,4 @@ include release/release_1_2.mk
 include release/release_1_3.mk
 include release/release_1_4.mk
 include release/release_1_5.mk
+include release/release_1_6.mk

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import gzip
+import json
 import random
 import re
 import sys
@@ -191,7 +192,7 @@ def simulate(netlist, targets, values, width):
     return {net: value(net) for net in targets}
 
 
-def cone_cuts(netlist, net, limit=100000):
+def cone_cuts(netlist, net, limit=100000, stops=frozenset()):
     """Nets where the combinational cone of a net starts: flop outputs, ports, macro outputs, ties."""
     cuts = set()
     seen = set()
@@ -204,7 +205,7 @@ def cone_cuts(netlist, net, limit=100000):
         if len(seen) > limit:
             raise PlanError(f"cone of {net} larger than {limit} nets")
         driver = netlist.driver.get(current)
-        if driver is None or not netlist.combinational(driver[0]):
+        if current in stops or driver is None or not netlist.combinational(driver[0]):
             cuts.add(current)
             continue
         inst, pin = driver
@@ -431,22 +432,31 @@ class Plan:
         return net, place
 
 
-def cubes(netlist, variables, literals):
-    """Existing nets whose value is an AND of some of the literals, or its complement."""
+def cubes(netlist, variables, literals, stop=False, constants=None):
+    """Existing nets whose value is an AND of some of the literals, or its complement.
+
+    With stop, a cone ends at the variables, so that nets behind their buffers are found too; nets
+    given as constants hold 0 in every pattern and may enter a cone.
+    """
     values, width = truth_tables(variables)
     full = (1 << width) - 1
+    constants = constants or {}
+    allowed = set(variables) | set(constants)
+    stops = frozenset(allowed) if stop else frozenset()
     known = {}
     for net in netlist.driver:
-        if net in values:
+        if net in values or net in constants:
             continue
         cuts = None
         try:
-            cuts = cone_cuts(netlist, net, limit=200)
+            cuts = cone_cuts(netlist, net, limit=200, stops=stops)
         except PlanError:
             continue
-        if not cuts or not cuts <= set(variables):
+        if not cuts or not cuts <= allowed or not cuts & set(variables):
             continue
-        known[net] = simulate(netlist, [net], values, width)[net]
+        scope = dict(values)
+        scope.update({name: (full if value else 0) for name, value in constants.items()})
+        known[net] = simulate(netlist, [net], scope, width)[net]
     found = []
     for net, table in known.items():
         if table is None:
@@ -542,6 +552,10 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--fe-buffer-loads", type=int, default=6,
                         help="folds on each spare buffer of fe; 0 leaves every fold on fe itself")
+    parser.add_argument("--id-select", choices=["ports", "netlist"], default="ports",
+                        help="ports: the select from terms whose cones start at the port nets; netlist: terms "
+                             "that end at the buffered port nets, with scan_en and test_mode at 0")
+    parser.add_argument("--json", help="connections and new nets for the wiring step")
     args = parser.parse_args()
 
     cells = read_liberty(args.liberty)
@@ -714,7 +728,14 @@ def main():
     id_literals["arready"] = literal(arready, 1)
     id_literals["released"] = literal(release, 1)
     id_variables = [address[b] for b in ID_ADDRESS_BITS] + [arvalid, arready["net"], release["net"]]
-    found = cubes(netlist, id_variables, id_literals)
+    if args.id_select == "netlist":
+        mode_constants = {port_net(netlist, port)[0]: 0 for port in ("scan_en", "test_mode")}
+        found = cubes(netlist, id_variables, id_literals, stop=True, constants=mode_constants)
+        whole = [item for item in found if item[2] == frozenset(id_literals)]
+        report.append(f"ID select: {len(found)} existing nets are an AND of its terms or the complement, with "
+                      f"{' and '.join(sorted(mode_constants))} at 0; {len(whole)} of them give the whole select")
+    else:
+        found = cubes(netlist, id_variables, id_literals)
     # Cover the literals with the largest existing terms first
     remaining = set(id_literals)
     signals = []
@@ -723,7 +744,8 @@ def main():
             driver = netlist.driver[net][0]
             signals.append((net, polarity, places[driver]))
             remaining -= literals
-            report.append(f"ID select: existing net {net} ({polarity}) gives {' & '.join(sorted(literals))}")
+            report.append(f"ID select: existing net {net} ({polarity}) gives {' & '.join(sorted(literals))} "
+                          f"over all {1 << len(id_variables)} values")
     for name in sorted(remaining):
         if name.startswith("araddr"):
             net = address[int(name[len("araddr"):])]
@@ -809,6 +831,12 @@ def main():
         for instance, use in sorted(plan.used.items()):
             output.write(f"  {{{instance} {use['function']} {use['role']} {{{use['purpose']}}}}}\n")
         output.write("}\n")
+    if args.json:
+        with open(args.json, "w") as output:
+            json.dump({"connections": [list(item) for item in plan.connections], "new_nets": plan.new_nets,
+                       "changed_nets": sorted(changed),
+                       "used": {name: {key: value for key, value in use.items() if key != "place"}
+                                for name, use in sorted(plan.used.items())}}, output, indent=1)
     with open(args.report, "w") as output:
         output.write("\n".join(report) + "\n\n")
         output.write("spare,function,role,purpose,drives,tile,distance_um\n")

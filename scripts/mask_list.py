@@ -217,6 +217,7 @@ def main():
     parser.add_argument("--technology", help="KLayout technology file of the kit; default the flow's asap7.lyt")
     parser.add_argument("--csv", help="mask list to write")
     parser.add_argument("--jobs", type=int, default=2, help="files read side by side (1 or 2)")
+    parser.add_argument("--allowed", nargs="+", help="the only metal and via masks that may change")
     args = parser.parse_args()
 
     # Read the layer map and both layouts
@@ -296,6 +297,12 @@ def main():
         print(f"MASK LIST FAIL: base layers differ between release {args.base_name} and {args.revision_name}: "
               f"{', '.join(base_layers)}")
         return 1
+    if args.allowed:
+        outside = [mask for mask in masks if mask not in args.allowed]
+        if outside:
+            print(f"MASK LIST FAIL: masks changed beyond {' '.join(args.allowed)}: {', '.join(outside)}")
+            return 1
+        print(f"mask list: every changed mask is among {' '.join(args.allowed)}")
     print(f"MASK LIST PASS: {len(masks)} metal and via masks change ({', '.join(masks) or 'none'}), "
           f"every base layer as in release {args.base_name}")
     return 0

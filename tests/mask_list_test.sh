@@ -81,6 +81,8 @@ expect() {
 expect same 0 '^MASK LIST PASS: 0 metal and via masks change \(none\)'
 expect m2_moved 0 '^MASK LIST PASS: 1 metal and via masks change \(M2\)' --jobs 1
 expect via_added 0 '^MASK LIST PASS: 3 metal and via masks change \(M1, V1, M2\)'
+expect via_added 0 '^MASK LIST PASS: 3 metal and via masks change \(M1, V1, M2\)' --allowed M1 V1 M2
+expect via_added 1 '^MASK LIST FAIL: masks changed beyond M1 M2: V1$' --allowed M1 M2
 expect active_added 1 '^MASK LIST FAIL: base layers differ .*: Active drawing \(11/0\)$'
 expect cell_moved 1 '^MASK LIST FAIL: base layers differ .*: Gate drawing \(7/0\), Active drawing \(11/0\)$'
 expect cell_m1_changed 1 '^MASK LIST FAIL: base layers differ .*: Gate drawing \(7/0\), Active drawing \(11/0\)$'
