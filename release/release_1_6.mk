@@ -13,7 +13,7 @@ R16_OWN = $(R16_DIR)/own_checks
 R16_CONFIG := signoff/$(TOP)_1_6.toml
 R16_SIGNOFF_NAME := $(TOP)_1_6
 
-.PHONY: release-1.6 release-1.6-stage release-1.6-views signoff-1.6 checks-1.6 eco2-drc-1.6 eco2-windows-1.6-1.6
+.PHONY: release-1.6 release-1.6-stage release-1.6-views signoff-1.6 checks-1.6 eco2-drc-1.6 eco2-windows-1.6
 
 # Every rule of release 1.0, on release 1.6's folders, ECO 2's netlist and release 1.3's shift constraints
 R16_MAKE = PNR_OUT_DIR=$(CURDIR)/$(R16_PNR) PNR_HANDOFF_DIR=$(CURDIR)/$(R16_HANDOFF) \
