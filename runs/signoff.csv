@@ -69,6 +69,17 @@ otu4_tx_1_5,setup_slack_ns,0.150184
 otu4_tx_1_5,synth_cells,45745
 otu4_tx_1_5,timed_endpoints,84346
 otu4_tx_1_5,wire_length_um,586645
+otu4_tx_1_6,bench_line_mbps,111810
+otu4_tx_1_6,excepted_endpoints,436
+otu4_tx_1_6,exceptions,11
+otu4_tx_1_6,hold_slack_ns,0.012386
+otu4_tx_1_6,max_delays_ns,1
+otu4_tx_1_6,period_ns,1
+otu4_tx_1_6,power_mw,105.705
+otu4_tx_1_6,setup_slack_ns,0.150129
+otu4_tx_1_6,synth_cells,45745
+otu4_tx_1_6,timed_endpoints,84346
+otu4_tx_1_6,wire_length_um,586683
 otu4_tx_eco1,bench_line_mbps,111810
 otu4_tx_eco1,cell_area_um2,10326.2
 otu4_tx_eco1,core_area_um2,54419.6
