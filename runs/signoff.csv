@@ -70,6 +70,9 @@ otu4_tx_1_5,synth_cells,45745
 otu4_tx_1_5,timed_endpoints,84346
 otu4_tx_1_5,wire_length_um,586645
 otu4_tx_1_6,bench_line_mbps,111810
+otu4_tx_1_6,cell_area_um2,9548.16
+otu4_tx_1_6,core_area_um2,54419.6
+otu4_tx_1_6,die_area_um2,56453.8
 otu4_tx_1_6,excepted_endpoints,436
 otu4_tx_1_6,exceptions,11
 otu4_tx_1_6,hold_slack_ns,0.012386
