@@ -7,6 +7,8 @@
 # hand-off views below build/release_1_6.
 
 R16_DIR := $(BUILD)/release_1_6
+# Cell and technology LEFs that the wiring script reads for vias and pins
+R16_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 R16_PNR = $(R16_DIR)/pnr
 R16_HANDOFF = $(R16_DIR)/handoff
 R16_OWN = $(R16_DIR)/own_checks
@@ -118,7 +120,6 @@ checks-1.6:
 
 # Release 1.6's stage on release 1.4's final database
 # A make that runs release 1.0's rules on release 1.6's folders leaves this stage out.
-R16_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 R16_STAGE_SCRIPTS = flow/eco2_1_6_plan.tcl flow/eco2_route_1_6.tcl flow/eco2_1_6.tcl scripts/eco2_plan.py \
   scripts/eco2_wires.py
 ifneq ($(PNR_DIR),$(R16_PNR))
