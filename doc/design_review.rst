@@ -32,6 +32,12 @@ The plan for release 1.5 (metal-only ECO 2: the FAS error in bytes 2 and 3, and 
 the interface document and the records of runs R08 and R11. That review showed three faults, M1 to
 M3, and the plan was fixed as the table gives.
 
+The plan for release 1.6 (ECO 2 made again with V4 and every layer above it held as release
+1.4's) was reviewed once, by working cases through the mask target with release 1.5's stage and
+plan scripts, the AXI register RTL, ECO 2's RTL patch, the record of run R12 and the sign-off's
+notes on the frozen check and on ECOs. That review showed three faults, K1 to K3, and the plan was
+fixed as the table gives. Run R13 (``runs/13_release_1_6.rst``) is the release run of release 1.6.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 7 33 22
@@ -455,3 +461,54 @@ M3, and the plan was fixed as the table gives.
      - The own check ``spare cells`` (``scripts/spare_cells.py``) on release 1.5, and its
        self-test cases, which fail a used spare whose row says free and a row whose connections
        differ from the layout.
+   * - K1
+     - The changed nets were to be routed with M4 as the top layer in the stage's session on
+       release 1.4's routed database. That database still holds the global-route guides of every
+       unchanged net, many of them on M5 to M7 (the arm buses and the ODU4 wires), and lowering the
+       top layer on a routed database stops at old guides, so the stage would end before it routed
+       a net. Holding the other nets ``FIXED`` was not shown to keep them in place either.
+     - high
+     - The route session (``flow/eco2_route_1_6.tcl``) reads a layout written from release 1.4's
+       DEF in which every net but the new pieces is special wiring with its own shapes, so that the
+       router can move none of them, and routes the new pieces on M2 to M4, with M1 for pin access,
+       before any guide is made. The pieces are spliced into the patched layout, which the stage
+       reads into release 1.4's database for the router's own check, extraction and timing. A held
+       copy of a cut net must own its kept pins, or the checker counts a short between the held wire
+       and the driver pin. The route trial found this, and it was fixed before the full stage.
+     - The route trial on a copy with ``_040858_`` and ``_040835_``
+       (``scripts/eco2_wires.py cut --nets``), which routed with no guide error. The full route
+       session held 58,891 nets and routed 68, with no violation on the new pieces. The mask list,
+       which must find V4 and every layer above it equal to release 1.4's, and the own check
+       ``spare routes``, which must find the changed nets equal to the stage's list. Run R13.
+   * - K2
+     - The plan kept a changed net's upper wiring by taking its signal from elsewhere, but
+       ``_040858_`` (one NOR2, no buffer) must both lose byte 0's six pins and gain the fe buffers,
+       the 16 single-load D nets of bytes 2 and 3 have no branch to take the signal from, and a fold
+       on the Q side is a cycle late. Release 1.5's cleared nets lost 28 V4, 59 M5, 6 V5, 16 M6,
+       4 V6 and 6 M7 shapes, more than the plan counted.
+     - high
+     - Before anything changes, ``scripts/eco2_wires.py cut`` lists every changed net from release
+       1.4's DEF with its shapes by layer and classes it (gains pins only, loses pins, or a
+       single-load D net whose load moves to a fold). A net that reaches V4 or above keeps every
+       shape at V4 and above and is cut below V4 at the via stack nearest each lost pin, and its new
+       piece starts from that stack's M4 landing. A net that lies wholly on M4 and below is cleared
+       and routed again. The plan and this finding took ``_040858_`` to run on M6 and M7, but in
+       release 1.4's DEF it lies on M2 and M3 only (V1 7, M2 7, V2 7, M3 6 shapes), so it is
+       cleared and routed again as a net on M4 and below. Ten nets reach V4 or above (eight D nets
+       of bytes 2 and 3, ``_019724_`` and ``net7503``), and each is cut at one VIA45 stack.
+     - The per-net list with shapes by layer and class in ``build/release_1_6/pnr/eco2_cut.txt``.
+       The route trial on ``_040858_`` and ``_040835_`` (a D net on M5 and M6). The splice's stub
+       list, which lists none, because each cut stack's landing starts a new piece and every kept
+       upper wire still leads to a pin. The mask list. Run R13.
+   * - K3
+     - A stop on any wire or via above M4 in the stage's output would fire on every correct run,
+       because the held nets and the kept upper wiring are in it.
+     - medium
+     - The stage stops on any shape at V4 or above that differs from release 1.4's DEF
+       (``scripts/eco2_wires.py upper``) and on any shape above M4 that the route session drew
+       (``scripts/eco2_wires.py splice``).
+     - ``scripts/eco2_wires.py upper`` in the stage and as the own check ``wiring at V4 and above
+       against release 1.4``, seen to fail on release 1.5's DEF (56 nets differ, 175 new V4 shapes).
+       The own check ``wiring at V4 and above on release 1.5's layout``
+       (``tests/upper_layers_test.sh``), in which it must pass on release 1.4's DEF and fail on
+       release 1.5's. The splice's stop, which passed with no shape drawn at V4 or above. Run R13.

@@ -14,20 +14,23 @@ black-box view document.
 Hand-off views
 ==============
 
-The current release is 1.5, signed off in run R12, and release 1.4 (run R11) is the hand-off of
-the chip's base layers. ``make release-1.5`` writes every view of release 1.5 into
+The current release is 1.6, whose release run is R13, and release 1.4 (run R11) is the hand-off
+of the chip's base layers. Release 1.6 is the block's metal revision and supersedes release 1.5
+(run R12), whose masks are not to be made. ``make release-1.6`` writes every view of release 1.6
+into ``build/release_1_6/handoff/``, ``make release-1.5`` release 1.5's into
 ``build/release_1_5/handoff/``, ``make release-1.4`` release 1.4's into
 ``build/release_1_4/handoff/``, ``make release-1.3`` release 1.3's into
 ``build/release_1_3/handoff/``, ``make release-1.2`` release 1.2's into
 ``build/release_1_2/handoff/``, ``make eco1`` release 1.1's into ``build/eco1/handoff/``, and ``make
 handoff`` release 1.0's into ``build/handoff/``. Each view is produced from its release's final
-database, so the views describe the same layout as the sign-off. The six releases have the same
-ports, pins, outline and PHY views. Releases 1.1 to 1.4 have the same function; release 1.0
-differs from them only in the parity of codeword 5 of row 0, and release 1.5 only in the FAS
-error's bytes and the ID (see the interface document and Release 1.5, the first metal revision). Release
-1.1 computes that parity with OA2 in FAS byte 5, as ITU-T G.709, Annex C, "Adaptation of OTU3 and
-OTU4 over multichannel parallel interfaces", has the sink align the lanes before error correction
-and restore OA2 in byte 5 when it maps them back into the OTU4 frame (design specification, FEC).
+database, so the views describe the same layout as the sign-off. The seven releases have the
+same ports, pins, outline and PHY views. Releases 1.1 to 1.4 have the same function; release 1.0
+differs from them only in the parity of codeword 5 of row 0, and releases 1.5 and 1.6 only in the
+FAS error's bytes and the ID (see the interface document and Release 1.6, the current metal
+revision). Release 1.1 computes that parity with OA2 in FAS byte 5, as ITU-T G.709, Annex C,
+"Adaptation of OTU3 and OTU4 over multichannel parallel interfaces", has the sink align the lanes
+before error correction and restore OA2 in byte 5 when it maps them back into the OTU4 frame
+(design specification, FEC).
 The annex was read as reprinted in the ITU publication "5G Basics: Core Network Aspects" (2017),
 not in the current edition of the Recommendation.
 
@@ -560,15 +563,45 @@ function out of the way. The layout is then extracted and
 signed off with a frozen table against release 1.4's final DEF whose kept kinds include
 ``base_layers``.
 
-Release 1.5, the first metal revision
--------------------------------------
+A fix that must also leave the upper masks as they are cannot route that way, because lowering
+the top routing layer on a routed database stops at the old guides of unchanged nets above M4.
+Release 1.6 cuts each changed net below
+V4, routes the new pieces on M2 to M4 in a session of their own in which every other net is
+special wiring, and splices them into the layout (see Release 1.6 in the releases document).
 
-Release 1.5 is release 1.4's base layers with new metal and vias. It changes two things that a
-port can show. A FAS error request (ERR_INSERT bit 0) inverts FAS bytes 2 and 3 of one frame in
-place of byte 0, so that a frame aligner that checks only the 32 FAS bits around the OA1 to OA2
-transition sees it, and the ID register reads ``0x4F54_0002`` (see the interface document). Read
-ID to tell the revisions apart: releases 1.0 to 1.4 read ``0x4F54_0001`` and release 1.5 reads
-``0x4F54_0002``. Nothing else changes at any port. The constraints and the scan chain order are
+Release 1.6, the current metal revision
+---------------------------------------
+
+Release 1.6 is release 1.4's base layers with new metal and vias, and it supersedes release 1.5
+as the block's metal revision. It has release 1.5's function. A FAS error request (ERR_INSERT bit
+0) inverts FAS bytes 2 and 3 of one frame in place of byte 0, and the ID register reads
+``0x4F54_0002``, the same value as release 1.5's (see the interface document). Software cannot
+tell release 1.5 from release 1.6 by the ID, which does not matter because release 1.5 is not
+made. Releases 1.0 to 1.4 read ``0x4F54_0001``. Nothing else changes at any port. The constraints
+and the scan chain order are release 1.4's, and the netlist, GDS, abstract, SPEF and timing views
+come from release 1.6's own layout in ``build/release_1_6/handoff/`` (``make release-1.6``).
+
+The fix used 33 of release 1.4's spare cells and rewired 68 nets. No cell was added, removed,
+moved or resized, and the fill is release 1.4's. Every base layer and every layer from V4 up (V4
+to V8, M5 to M9 and Pad) is release 1.4's, wires and vias included. The metal revision changes
+the seven masks that the mask list, ``otu4_tx_mask_list.csv``, gives as changed: M1, V1, M2, V2,
+M3, V3 and M4 (run R13).
+Order those masks for the metal revision and keep release 1.4's for every other layer.
+
+Release 1.6's spare table has the columns of release 1.5's, described below, and lists its 33
+used spares as ``used`` with their connections. The two revisions used different spares, so take
+the free spares of a later fix from release 1.6's table.
+
+Release 1.5, superseded
+-----------------------
+
+Release 1.5 is release 1.4's base layers with new metal and vias, and it was the first metal
+revision. Release 1.6 supersedes it, so its masks are not to be made, and it stays buildable to
+its hash with ``make release-1.5``. It changes two things that a port can show. A FAS error
+request (ERR_INSERT bit 0) inverts FAS bytes 2 and 3 of one frame in place of byte 0, so that a
+frame aligner that checks only the 32 FAS bits around the OA1 to OA2 transition sees it, and the
+ID register reads ``0x4F54_0002`` (see the interface document). Releases 1.0 to 1.4 read
+``0x4F54_0001``. Nothing else changes at any port. The constraints and the scan chain order are
 release 1.4's, and the netlist, GDS, abstract, SPEF and timing views come from release 1.5's own
 layout in ``build/release_1_5/handoff/`` (``make release-1.5``).
 
@@ -576,13 +609,12 @@ The fix used 41 of release 1.4's spare cells and rewired 88 nets. No cell was ad
 moved or resized, and the fill is release 1.4's. The hand-off's mask list
 (``otu4_tx_mask_list.csv``) compares release 1.5's GDS with release 1.4's layer by layer. It finds
 every base layer equal and 13 masks changed: M1 to M7 and V1 to V6. M8, M9, V7 and V8 are release
-1.4's. Order those 13 masks for the metal revision and keep release 1.4's for the other layers.
+1.4's. Release 1.6 makes the same change on at most seven of those masks.
 
 Release 1.5's spare table adds two columns to release 1.4's. ``status`` is ``used`` for a spare
 that release 1.5 rewired and ``free`` otherwise, and ``connections`` gives every pin of a used
 spare with its net (``A=_040858_;B=...``). A later fix must count only on the free spares. Release
-1.5 used the clusters of tiles t02_04, t03_01 to t03_04, t04_02, t04_03, t05_00 and t05_01, so the
-clusters around overhead insertion and the AXI read data have fewer free gates left.
+1.5 used the clusters of tiles t02_04, t03_01 to t03_04, t04_02, t04_03, t05_00 and t05_01.
 
 What rests on the typical-only SRAM views
 =========================================

@@ -374,12 +374,13 @@ LLM 40, is the same in both. Nothing else changes at any port: the timing of eve
 cycles, the registers, their reset values and the error insertions are the same. The ID register
 reads ``0x4F54_0001`` in both releases, so software cannot tell them apart.
 
-Releases 1.4 and 1.5
---------------------
+Releases 1.4 to 1.6
+-------------------
 
 Releases 1.2 to 1.4 are the same as release 1.1 at every port. Release 1.5, the first metal
 revision of release 1.4, differs from it at the ports only in the bytes that a FAS error inverts
-and in the value of the ID register.
+and in the value of the ID register. Release 1.6 makes the same change again with fewer masks and
+is the same as release 1.5 at every port, ID included.
 
 .. list-table:: FAS error and ID by release
    :header-rows: 1
@@ -391,7 +392,7 @@ and in the value of the ID register.
    * - 1.0 to 1.4
      - ``09 F6 F6 28 28`` and the LLM
      - ``0x4F54_0001``
-   * - 1.5
+   * - 1.5 and 1.6
      - ``F6 F6 09 D7 28`` and the LLM
      - ``0x4F54_0002``
 
@@ -400,7 +401,7 @@ FAS-error frame sent with ``CONTROL.FEC_EN`` at 1, the parity of RS codewords 0,
 therefore differs between releases 1.4 and 1.5 as well, scrambled or not. Every other bit of a
 FAS-error frame, and every bit of any other frame, is the same in both. The timing of every port
 in cycles, the other registers and their reset values, the resets and the BIP-8 and payload error
-insertions do not change. Read ID to tell release 1.5 from the releases before it.
+insertions do not change. Read ID to tell releases 1.5 and 1.6 from the releases before them.
 
 AXI4-Lite slave
 ===============
@@ -457,8 +458,9 @@ Register map
    * - ``0x000``
      - ID
      - RO
-     - ``0x4F54_0001``, ``0x4F54_0002`` in release 1.5
-     - block identifier, which tells release 1.5 from the earlier ones (see Releases 1.4 and 1.5)
+     - ``0x4F54_0001``, ``0x4F54_0002`` in releases 1.5 and 1.6
+     - block identifier, which tells releases 1.5 and 1.6 from the earlier ones (see Releases 1.4
+       to 1.6)
    * - ``0x004``
      - CONTROL
      - RW
@@ -564,8 +566,8 @@ Register map
    * - ERR_INSERT
      - 0
      - FAS
-     - 1 inverts FAS bytes 2 and 3 (the third OA1 and the first OA2) of one frame in release 1.5,
-       and the first OA1 byte in releases 1.0 to 1.4
+     - 1 inverts FAS bytes 2 and 3 (the third OA1 and the first OA2) of one frame in releases 1.5
+       and 1.6, and the first OA1 byte in releases 1.0 to 1.4
    * - ERR_INSERT
      - 1
      - BIP8

@@ -2,11 +2,12 @@
 OTU4 transmit releases
 ======================
 
-``otu4_tx``, the 100G OTU4 multilane transmit framer, has been handed to chip integration in six
+``otu4_tx``, the 100G OTU4 multilane transmit framer, has been handed to chip integration in seven
 releases. Release 1.0 is the first layout. Every later release starts from an earlier release's
-final database or function, and each was signed off with ``signoff run CONFIG --release`` on its
-release commit. Release 1.5 is the current release, and release 1.4 stays the hand-off of the
-chip's base layers. The README gives the targets and results of the current release, and its
+final database or function, and each is signed off with ``signoff run CONFIG --release`` on its
+release commit. Release 1.6 is the current release and the block's metal revision, and release
+1.4 stays the hand-off of the chip's base layers. Release 1.6 supersedes release 1.5, which stays
+buildable to its hash. The README gives the targets and results of the current release, and its
 open items.
 
 Each release has its own make target, and ``make signoff`` rebuilds them all from a clean
@@ -22,8 +23,13 @@ section below come from that release's own run.
      - release run
      - release commit
      - final DEF sha256
+   * - 1.6
+     - ECO 2 again on release 1.4's spares, with V4 and every layer above it held
+     - R13
+     - ``5268606``
+     - ``6259a24d4fac73fe25ead159fd96f23704d48fc2fed30afd50c45a3caf510532``
    * - 1.5
-     - ECO 2 in metal and vias on release 1.4's spares
+     - ECO 2 in metal and vias on release 1.4's spares, superseded by release 1.6
      - R12
      - ``81e8f56``
      - ``afa4286d20e100235ad60f8a8c73cbd290138048438a5d1b5b786ea312995f5c``
@@ -53,10 +59,135 @@ section below come from that release's own run.
      - ``e41568d``
      - ``94048b3994c23d2130702c3e33e86693f8807cc8d5993f6a117d8352cb57ea4a``
 
-.. Add each new release above release 1.5, newest first
+.. Add each new release above release 1.6, newest first
+
+Release 1.6
+===========
+
+Release 1.6 makes ECO 2 again on release 1.4's final database, with release 1.5's function, RTL
+patch and bench. A FAS error request inverts FAS bytes 2 and 3 of one frame, and the ID register
+reads ``0x4F54_0002``, as in release 1.5. Release 1.5's stage routed every rewired net again from
+its pins on any layer, so its metal revision changed 13 masks (M1 to M7 and V1 to V6). Release 1.6
+holds V4 and every layer above it exactly as release 1.4 has them, so its metal revision changes
+at most M1, V1, M2, V2, M3, V3 and M4, and every base layer is release 1.4's. No cell is added,
+removed, moved or resized. Release 1.6 supersedes release 1.5 as the block's metal revision.
+
+The stage
+---------
+
+``make release-1.6-stage`` runs three sessions on release 1.4's final database, joined by steps
+of ``scripts/eco2_wires.py``:
+
+#. Plan. ``flow/eco2_1_6_plan.tcl`` runs ``scripts/eco2_plan.py --id-select netlist``, which
+   finds the registers, nets and free spares by query, as in release 1.5, and checks each new
+   function over all values of its inputs. Before it uses a spare gate, it searches the netlist
+   for a net that already gives the function or its complement. ``fe`` is ``_040858_``, as in
+   release 1.5. No net gives the whole ID select: with ``scan_en`` and ``test_mode`` at 0, 37 nets
+   give an AND of some of its terms or the complement. The plan takes two of them, ``_019756_``
+   (every address term but ``araddr[5]``, inverted) and ``_019724_`` (ARREADY AND ARVALID), and
+   joins them with ``araddr[5]`` (``net7503``) and the AXI release register in three spare gates,
+   in place of release 1.5's twelve. The output of the three gates equals the whole select
+   (ARADDR[11:2] at 0, ARVALID, ARREADY and not the AXI reset) over all 8,192 values. In all,
+   the plan uses 33 spares (release 1.5 used 41) and changes 102 pin connections on 68 nets
+   (release 1.5 changed 88).
+#. Cut. ``scripts/eco2_wires.py cut`` lists each changed net from release 1.4's DEF with its
+   shapes by layer and its class (it gains pins only, it loses pins, or it is a single-load D net
+   whose load moves to a fold) in ``eco2_cut.txt``. Ten nets reach V4 or above: eight D nets of
+   bytes 2 and 3, ``_019724_`` and ``net7503``. Each keeps every shape at V4 and above and is cut
+   below V4 at one VIA45 stack, and its new piece starts from that stack's M4 landing. The other
+   58 nets lie wholly on M4 and below and are cleared and routed again. ``_040858_`` is one of
+   them, because in release 1.4's DEF it lies on M2 and M3 only. No upper stub is left, since each
+   cut stack's landing starts a new piece.
+#. Route. ``flow/eco2_route_1_6.tcl`` reads the cut's layout, turns every other net into special
+   wiring with its own shapes (58,891 nets, 1,170,898 shapes), so that the router can move none of
+   them, and routes the 68 nets on M2 to M4 with M1 for pin access. Its 332 violations all lie
+   between held port metal and the die's notch, and none is on a new piece.
+#. Splice. ``scripts/eco2_wires.py splice`` joins the new pieces to the kept wiring and stops on
+   any shape above M4 that the route session drew. The router ends a piece on the landing 11 nm
+   beside the via's point, which the router's check counts as a dead end, so the splice moves each
+   such end along its track to the via's point, inside the via's M4 enclosure.
+#. Check. ``flow/eco2_1_6.tcl`` reads the spliced wiring into release 1.4's database, checks it
+   with the router's own checker, times both modes at SS, TT and FF on its own extraction, and
+   stops on an end below its target or a slew over 320 ps on the changed nets. It writes release
+   1.6's spare table and the list of changed nets. ``scripts/eco2_wires.py upper`` then stops on
+   any shape at V4 or above that differs from release 1.4's DEF.
+
+The figures that follow come from the stage's runs in the working build. The route session drew
+only these shapes:
+
+.. list-table:: Shapes drawn by the route session
+   :header-rows: 1
+
+   * - M1
+     - V1
+     - M2
+     - V2
+     - M3
+     - V3
+     - M4
+     - V4 and above
+   * - 277
+     - 277
+     - 1,092
+     - 411
+     - 923
+     - 182
+     - 284
+     - 0
+
+On release 1.4's database the router's check of the spliced layout found no violation, and no
+cell was added, removed, moved or resized. Every shape at V4 and above, 150,727 shapes of 8,892
+nets and the special nets, equals release 1.4's. On release 1.5's DEF the same check fails, with
+56 nets changed and 175 V4 shapes added. The worst slew on the changed nets is 287.1 ps at SS.
+Against release 1.4, setup moved by at most 0.2 ps in any mode and corner (146.5 to 146.3 ps in
+the functional mode at SS) and hold did not move. The new paths keep at least 176.1 ps of setup at
+SS (from the slot tag registers) and 61.4 ps of hold at FF (from ``s_axi_araddr``).
+
+The bench is release 1.5's with one more check and a third planted fault. Release 1.5's bench
+found frame 0's start from the FAS error requests themselves, so a fault that puts a request into
+the wrong frame only moved the start that it found. ECO 2's test patch now finds the start from the
+SM_CONTROL writes, which overhead insertion takes three cycles after the frame start, and holds a
+FAS error request at each edge from four before the start to three after it.
+``tests/faults/eco2_fas_error_early.patch`` puts a request written in the two cycles before a
+frame's first block reaches overhead insertion into that frame, and the bench catches it
+("ERROR fas error: request held from c244 went into frame 0 instead of frame 1 (start c244)").
+The other two faults are still caught, and the correct copy passes its 17 runs.
+
+Release 1.6's sign-off configuration is ``signoff/otu4_tx_1_6.toml``. It holds the locked limits,
+the functional mode and release 1.3's shift mode, ECO 2's patched copy and a frozen table against
+release 1.4's final DEF. The table keeps ports, pins, pin order, outline, base layers and clock
+tree, and holds V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 and Pad. Its goals are release 1.5's: cell
+area at most 9,548.3 um2, power at most 105.8 mW, hold at least 10 ps, setup at least 100 ps and
+no cell added, removed, resized or moved. Run with ``--only frozen`` on release 1.5's final DEF,
+the frozen table fails with 11 of 17 items passed, because V4 (56 changes), M5 (56), V5 (23),
+M6 (23), V6 (9) and M7 (9) differ. Among release 1.6's own checks, the mask list fails on any
+changed mask beyond M1 to M4 and V1 to V3, the spare routes check holds the changed nets to the
+stage's list, and the wiring check at V4 and above holds release 1.6's DEF to release 1.4's and
+is seen to fail on release 1.5's layout. The release run is R13 (``runs/13_release_1_6.rst``):
+``signoff run signoff/otu4_tx_1_6.toml --release`` on commit ``5268606`` gave ``SIGNOFF PASS``
+with 31 checks, its goals and frozen table passing (cell area 9,548.2 um2, power 105.705 mW, hold
++12.4 ps, setup +150.1 ps, 68 nets rerouted). The final DEF has sha256 ``6259a24d...``.
+
+The mask list (``otu4_tx_mask_list.csv``) finds every base layer and every layer from V4 up equal
+to release 1.4's, and seven masks changed: M1, V1, M2, V2, M3, V3 and M4. Release 1.6 does not
+reach five masks, because the cut lower pieces and the cleared nets hold M4 and V3 shapes.
+
+To build release 1.6, you run ``make release-1.6``. It builds release 1.4 and ECO 2's patched copy
+if needed, runs the stage and writes the final database and every hand-off view, with the spare
+table and the mask list, in ``build/release_1_6/``. ``make signoff-1.6`` signs it off and runs the
+own checks, hand-off checks and path report on its layout, and ``make signoff`` does the same as
+part of its full run. ``make eco2-drc-1.6`` runs further DRC seeds until every window that the
+rewired nets and used spares touch has been drawn or six seeds have run, and
+``make eco2-windows-1.6`` lists the run that drew each touched window. ``make eco2-test``,
+``make eco2-bench-on-1.4`` and ``make eco2-faults`` run ECO 2's bench on its patched copy, on
+release 1.4's RTL and on the three planted faults.
 
 Release 1.5
 ===========
+
+Release 1.6 supersedes release 1.5 as the block's metal revision, and release 1.5's masks are not
+to be made. Release 1.5 stays buildable to its hash (``afa4286d...``) with ``make release-1.5``,
+and ``make signoff`` still compares its final DEF with the released one.
 
 Release 1.5 is the first metal revision of release 1.4. It keeps release 1.4's base layers, spare
 cells included, and has new metal and vias. A FAS error request (ERR_INSERT bit 0) now inverts FAS
@@ -179,7 +310,8 @@ cannot read release 1.2's database. Its ``frozen`` check therefore starts from r
 netlist and holds the ports, every cell and connection, the clock tree and the logic. Placement,
 cells and fill, pins, pin order, outline and wires are held by ``make release-defs``, which
 compares release 1.3's final DEF with release 1.2's released one by sha256. That split stands in
-``signoff/pending`` as ``release_1_3_frozen_layout``. The goals are hold at least 10 ps, setup at
+``signoff/pending`` as ``release_1_3_frozen_layout``. Sign-off version 1.6d, tried during
+releases 1.5 and 1.6, gives the same refusal. The goals are hold at least 10 ps, setup at
 least 100 ps, cell area at most 9,495.5 um2 and power at most 106.128 mW. The release commit is
 ``cad1edd``, and ``signoff run signoff/otu4_tx_1_3.toml --release`` on it gave ``SIGNOFF PASS``
 (run R10).

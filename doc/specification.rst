@@ -194,12 +194,12 @@ Error insertion acts on whole frames, as taken at the frame start.
      - after the parity is computed, byte 0 of row 0, block column 1 is XORed with ``01``, so the
        far end corrects one symbol in codeword 0 of row 0 and the BIP-8 still matches
 
-Release 1.5 moved the FAS error from byte 0 to bytes 2 and 3. A frame aligner needs to check only
-32 of the 48 FAS bits, as ITU-T G.798 sets them, and that is why Annex C of ITU-T G.709 can take
-the third OA2 byte for the LLM (see FEC). An aligner that leaves byte 0 out never sees the FAS
-error of releases 1.0 to 1.4. Every aligner checks the OA1 to OA2 transition to find the frame
-edge, so it sees an error in bytes 2 and 3. Like every FAS byte, the inverted bytes are sent
-unscrambled.
+Release 1.5 moved the FAS error from byte 0 to bytes 2 and 3, and release 1.6 keeps it there. A
+frame aligner needs to check only 32 of the 48 FAS bits, as ITU-T G.798 sets them, and that is
+why Annex C of ITU-T G.709 can take the third OA2 byte for the LLM (see FEC). An aligner that
+leaves byte 0 out never sees the FAS error of releases 1.0 to 1.4. Every aligner checks the OA1
+to OA2 transition to find the frame edge, so it sees an error in bytes 2 and 3. Like every FAS
+byte, the inverted bytes are sent unscrambled.
 
 FEC
 ---
@@ -424,8 +424,8 @@ the core compares with its own copy every core_clk cycle, so that a request is s
 The frame and event counters count on core_clk and are read through snapshot registers. The
 register map is in the interface document.
 
-The ID register reads ``0x4F54_0001`` in releases 1.0 to 1.4 and ``0x4F54_0002`` in release 1.5,
-so that software can tell the metal revision by its ID.
+The ID register reads ``0x4F54_0001`` in releases 1.0 to 1.4 and ``0x4F54_0002`` in releases 1.5
+and 1.6, so that software can tell the metal revision by its ID.
 
 Throughput
 ==========
@@ -652,6 +652,10 @@ and 3 (see Overhead insertion) and makes the ID register read ``0x4F54_0002``, a
 changes at any port. It is made by rewiring the spare cells in release 1.4's base layers, so every
 cell of release 1.4 keeps its place and size and only wires, vias and pin connections change. Its
 RTL change is a patch in ``eco/`` that the build applies on top of ECO 1's patched copy.
+
+Release 1.6 makes ECO 2 again on release 1.4's base layers, with V4 and every layer above it held
+as release 1.4 has them, and supersedes release 1.5 as the metal revision. Its function, RTL
+patch and ID are release 1.5's.
 
 .. list-table:: Frozen RTL
    :header-rows: 1
