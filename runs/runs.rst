@@ -7,7 +7,7 @@ as placed in um2. Cells as placed are counted after global placement and its rep
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
 ``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
-``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10), ``11_release_1_4.rst`` (R11) and ``12_release_1_5.rst`` (R12).
+``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10), ``11_release_1_4.rst`` (R11), ``12_release_1_5.rst`` (R12) and ``13_release_1_6.rst`` (R13).
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +265,51 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - full sign-off of release 1.5 with ``--release`` in the working build: PASS, 31 checks,
        goals and frozen table passing, 88 nets rerouted, no cell added, removed, resized or moved
      - +150.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,448 + 99.9
+     - 50,397
+   * - R13 first layout
+     - ``2fef186``
+     - release 1.6's stage below V4 (33 spares, 68 nets, V4 and above held): frozen, structure,
+       equiv, rtl, lvs, electrical, constrained and gatesim PASS
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 9,448 + 99.9
+     - 50,397
+   * - R13 record
+     - ``bd39bfd``
+     - ``--record`` with ``--only`` on the figure checks of release 1.6, and ``--only placement``
+       for the area figures that the first left out
+     - +150.1
+     - 0
+     - +12.4
+     - 0
+     - not run
+     - 9,448 + 99.9
+     - 50,397
+   * - R13 try
+     - ``7b784d7``
+     - full sign-off of release 1.6 with ``--release``: 30 checks passed, ``record`` failed on the
+       three area figures missing from ``runs/signoff.csv``
+     - +150.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 9,448 + 99.9
+     - 50,397
+   * - R13
+     - ``5268606``
+     - full sign-off of release 1.6 with ``--release`` in the working build: PASS, 31 checks,
+       goals and frozen table with V4 to M9 held passing, 68 nets rerouted, no cell added,
+       removed, resized or moved, seven masks
+     - +150.1
      - 0
      - +12.4
      - 0
