@@ -30,6 +30,8 @@ LANE_WORDS_PER_FRAME = ROUNDS_PER_FRAME * GROUP_BITS // LANE_WORD_BITS
 
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 FAS_CHECKED = FAS[:5]
+FAS_ERRORED = bytes([0xF6, 0xF6, 0x09, 0xD7, 0x28])
+OA2 = 0x28
 SCRAMBLE_START_BYTE = 6
 
 # Row 1 overhead byte positions (0-based within the row)
@@ -127,10 +129,31 @@ def row_bad_codewords(row):
     return [index for index, codeword in enumerate(row_codewords(row)) if any(rs_syndromes(codeword))]
 
 
-def fec_encode_row(row, enabled=True):
-    """Fill the 256 parity bytes of a 4080-byte row in place."""
+def rs_single_error(syndromes):
+    """Block column and value of the one symbol error that the syndromes describe, else None."""
+    if syndromes[0] == 0 or syndromes[1] == 0:
+        return None
+    power = (GF_LOG[syndromes[1]] - GF_LOG[syndromes[0]]) % 255
+    single = [gf_mul(syndromes[0], gf_pow_alpha(power * index)) for index in range(PARITY_BYTES)]
+    return (CODE_BYTES - 1 - power, syndromes[0]) if single == list(syndromes) else None
+
+
+def far_end_rows(rows):
+    """Rows as a far end decodes them, with OA2 put back in FAS byte 5."""
+    restored = [bytearray(row) for row in rows]
+    restored[0][LLM_BYTE] = OA2
+    return restored
+
+
+def fec_encode_row(row, enabled=True, first_row=False):
+    """Fill the 256 parity bytes of a 4080-byte row in place.
+
+    In the first row the parity covers OA2 in FAS byte 5, where the LLM is sent.
+    """
     for lane in range(BLOCK_BYTES):
-        info = row[lane:INFO_BYTES:BLOCK_BYTES]
+        info = bytearray(row[lane:INFO_BYTES:BLOCK_BYTES])
+        if first_row and lane == LLM_BYTE:
+            info[0] = OA2
         parity = rs_parity(info) if enabled else bytes(PARITY_BYTES)
         for index, byte in enumerate(parity):
             row[INFO_BYTES + lane + BLOCK_BYTES * index] = byte
@@ -235,7 +258,9 @@ class Counters:
 class Transmitter:
     """Frame-level model of the core from the row buffer to the lane banks."""
 
-    def __init__(self):
+    def __init__(self, parity_over_llm=False):
+        # Release 1.0 computed the parity with the LLM in FAS byte 5
+        self.parity_over_llm = parity_over_llm
         self.counters = Counters()
         self.reset_core()
 
@@ -283,15 +308,17 @@ class Transmitter:
                                  | (registers.sm_control >> 4 & 1) << 3
                                  | (registers.sm_control >> 5 & 1) << 2)
         bip = opu_bip8(rows)
+        # Invert FAS bytes 2 and 3 for a FAS error, because a frame aligner need not check byte 0
         if err_fas:
-            first[0] ^= 0xFF
+            first[2] ^= 0xFF
+            first[3] ^= 0xFF
         if err_bip:
             first[SM_BIP_BYTE] ^= 0xFF
         overhead_rows = [bytes(row) for row in rows]
 
-        # Add parity, then the payload error that the far end corrects
-        for row in rows:
-            fec_encode_row(row, registers.fec_en)
+        # Add parity over OA2 in FAS byte 5, then the payload error that the far end corrects
+        for index, row in enumerate(rows):
+            fec_encode_row(row, registers.fec_en, first_row=index == 0 and not self.parity_over_llm)
         if err_payload:
             rows[0][BLOCK_BYTES] ^= 0x01
         coded_rows = [bytes(row) for row in rows]
@@ -451,6 +478,10 @@ def _find_all(text, pattern):
     return found
 
 
+def frame_rows(data):
+    return [data[ROW_BYTES * index:ROW_BYTES * (index + 1)] for index in range(ROWS)]
+
+
 def _lane_map_value(groups):
     value = 0
     for physical, group in enumerate(groups):
@@ -523,8 +554,8 @@ def decode_lanes(words_by_lane, scrambled=True):
                 blocks.append(block_at(physical_of[lane % 4], lane // 4, frame_round + index // LOGICAL_LANES))
             data = b"".join(blocks)
             plain = scramble(data) if scrambled else data
-            rows = [plain[ROW_BYTES * index:ROW_BYTES * (index + 1)] for index in range(ROWS)]
-            bad = [row_bad_codewords(row) for row in rows]
+            rows = frame_rows(plain)
+            bad = [row_bad_codewords(row) for row in far_end_rows(rows)]
             score = sum(len(entry) for entry in bad)
             if chosen is None or score < chosen[0]:
                 chosen = (score, groups, rows, bad)
@@ -723,15 +754,15 @@ def selftest():
               for number in range(4)]
     decoded = decode_lanes(physical_lane_words(frames))
     inserted = (len(decoded) == 4 and all(frame.lane_map == 0x1B for frame in decoded)
-                and decoded[1].rows[0][0] == 0x09 and decoded[1].bip8 == 0xFF
+                and decoded[1].rows[0][:6] == FAS_ERRORED + bytes([1]) and decoded[1].bip8 == 0xFF
                 and decoded[2].bad_codewords[0] == [0] and not any(decoded[2].bad_codewords[1:])
                 and decoded[3].bip8 == decoded[1].opu_bip8)
     check("lane map 0x1B and FAS, BIP-8 and payload error insertion", inserted)
 
     # Check logical lane rotation and ODU-AIS content
     lanes = logical_lanes(frames)
-    rotation_ok = all(lanes[number][ROUNDS_PER_FRAME * number][1:6] == FAS_CHECKED[1:] + bytes([number])
-                      for number in range(4))
+    rotation_ok = all(lanes[number][ROUNDS_PER_FRAME * number][1:6]
+                      == (FAS_ERRORED if number == 1 else FAS_CHECKED)[1:] + bytes([number]) for number in range(4))
     transmitter = Transmitter()
     late = transmitter.send([odu_frame_pattern("counting", 0)[0], None, None, None], Registers())
     forced = transmitter.send(odu_frame_pattern("counting", 1), Registers(control=CONTROL_RESET | 4))
@@ -755,6 +786,68 @@ def selftest():
     reset_ok = (restarted.llm == 0 and restarted.mfas == 0 and restarted.overhead_rows[0][SM_BIP_BYTE] == 0
                 and transmitter.counters.frame_count == 1 and sent[2].llm == 2)
     check("disabled lane sends zeros, discarded frame not sent, core reset restarts counts", lanes_ok and reset_ok)
+
+    # Check the far-end decode, with OA2 back in FAS byte 5, at LLM 0, 40 and 239
+    far_ok = True
+    for llm in (0, OA2, LLM_COUNT - 1):
+        for kind in ("normal", "ODU-AIS", "FAS error"):
+            transmitter = Transmitter()
+            transmitter.llm = llm
+            control = CONTROL_RESET | 4 if kind == "ODU-AIS" else CONTROL_RESET
+            frame = transmitter.send(odu_frame_pattern("random", llm, seed=7), Registers(control=control),
+                                     err_fas=kind == "FAS error")
+            rows = frame_rows(scramble(frame.sent))
+            far_ok = far_ok and rows[0][LLM_BYTE] == llm
+            far_ok = far_ok and not any(row_bad_codewords(row) for row in far_end_rows(rows))
+    check("far end finds no symbol error at LLM 0, 40 and 239 (normal, ODU-AIS, FAS error)", far_ok)
+
+    # Check that a FAS error changes FAS bytes 2 and 3 and the parity of their codewords, and nothing else
+    inputs = odu_frame_pattern("random", 5, seed=11)
+    clean = Transmitter()
+    errored = Transmitter()
+    clean.llm = errored.llm = 5
+    clean_frame = clean.send(inputs, Registers())
+    errored_frame = errored.send(inputs, Registers(), err_fas=True)
+    changed = {index for index in range(FRAME_BYTES) if clean_frame.sent[index] != errored_frame.sent[index]}
+    allowed = {2, 3} | {INFO_BYTES + lane + BLOCK_BYTES * index for lane in (2, 3) for index in range(PARITY_BYTES)}
+    rows = frame_rows(scramble(errored_frame.sent))
+    check("FAS error sends F6 F6 09 D7 28 and the LLM, and changes only bytes 2 and 3 and their parity",
+          rows[0][:6] == FAS_ERRORED + bytes([5]) and {2, 3} <= changed <= allowed
+          and not any(row_bad_codewords(row) for row in far_end_rows(rows)),
+          f"FAS bytes {rows[0][:6].hex()}, {len(changed)} bytes changed")
+
+    # Check that a payload error is the one symbol left
+    transmitter = Transmitter()
+    transmitter.llm = 17
+    frame = transmitter.send(odu_frame_pattern("random", 17, seed=7), Registers(), err_payload=True)
+    rows = far_end_rows(frame_rows(scramble(frame.sent)))
+    bad = [row_bad_codewords(row) for row in rows]
+    located = rs_single_error(rs_syndromes(row_codewords(rows[0])[0]))
+    check("far end finds exactly the payload error, codeword 0 of row 0 at column 1, value 01",
+          bad == [[0], [], [], []] and located == (1, 0x01), f"bad codewords {bad}, located {located}")
+
+    # Check that the release 1.0 order leaves one symbol error in codeword 5 of row 0 unless the LLM is 40
+    order_ok = True
+    for llm in (0, 1, OA2 - 1, OA2, OA2 + 1, LLM_COUNT - 1):
+        inputs = odu_frame_pattern("random", llm, seed=9)
+        old = Transmitter(parity_over_llm=True)
+        new = Transmitter()
+        old.llm = llm
+        new.llm = llm
+        old_frame = old.send(inputs, Registers())
+        new_frame = new.send(inputs, Registers())
+        rows = far_end_rows(frame_rows(scramble(old_frame.sent)))
+        bad = [row_bad_codewords(row) for row in rows]
+        located = rs_single_error(rs_syndromes(row_codewords(rows[0])[LLM_BYTE]))
+        changed = [index for index in range(FRAME_BYTES) if old_frame.sent[index] != new_frame.sent[index]]
+        parity_bytes = [INFO_BYTES + LLM_BYTE + BLOCK_BYTES * index for index in range(PARITY_BYTES)]
+        if llm == OA2:
+            order_ok = order_ok and bad == [[], [], [], []] and not changed
+        else:
+            order_ok = order_ok and bad == [[LLM_BYTE], [], [], []] and located == (0, llm ^ OA2)
+            order_ok = order_ok and changed == parity_bytes
+    check("release 1.0 order: far end corrects codeword 5 of row 0 unless LLM is 40, and only its parity differs",
+          order_ok)
 
     # Check ingress framing and SOF errors
     framer = OduFramer()

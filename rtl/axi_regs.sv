@@ -69,7 +69,7 @@ module axi_regs (
   localparam logic [11:0] ADDR_UNDERRUN    = 12'h030;
   localparam logic [5:0]  TTI_PAGE         = 6'h04;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4F54_0001;
+  localparam logic [31:0] ID_VALUE         = 32'h4F54_0002;
   localparam logic [1:0]  RESP_OKAY        = 2'b00;
   localparam logic [1:0]  RESP_SLVERR      = 2'b10;
 

@@ -42,8 +42,9 @@ module overhead_insert (
     if (in_tag.ais && info_block) begin
       block = '1;
     end
+    // Invert FAS bytes 2 and 3 for a FAS error, because a frame aligner need not check byte 0
     if (frame_start) begin
-      block[127:48] = {OA1 ^ {8{in_tag.err_fas}}, OA1, OA1, OA2, OA2,
+      block[127:48] = {OA1, OA1, OA1 ^ {8{in_tag.err_fas}}, OA2 ^ {8{in_tag.err_fas}}, OA2,
                        in_tag.llm, in_tag.mfas, trace_byte, bip_byte, status_byte};
       // Clear GCC0 and RES in an AIS frame
       if (in_tag.ais) begin

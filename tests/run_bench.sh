@@ -38,6 +38,8 @@ RUNS=(
   "+test=axi_cases +seed=8"
   "+test=lane_map_errors +seed=9"
   "+test=underrun +seed=10"
+  "+test=far_end +seed=11"
+  "+test=fas_error_and_id +seed=12"
 )
 if [ -f design.json ]; then
   RTL_FILES=$(read_design rtl)
