@@ -522,6 +522,9 @@ Register map
      - 0
      - the 64-byte TTI, byte ``k`` at byte address ``0x100 + k``
 
+Bits outside the fields read 0 and are not written. A LANE_MAP write is judged on its four fields
+alone.
+
 .. list-table:: Fields
    :header-rows: 1
    :widths: 18 12 20 50
@@ -541,7 +544,7 @@ Register map
    * - CONTROL
      - 2
      - AIS_FORCE
-     - 1 sends whole frames as ODU-AIS and drops every row that arrives
+     - 1 sends whole frames as ODU-AIS, with or without input, and drops every row that arrives
    * - CONTROL
      - 11:8
      - LANE_EN[3:0]
@@ -579,11 +582,13 @@ Register map
    * - STATUS
      - 0
      - IN_FRAME
-     - the ODU4 input is aligned
+     - the ODU4 input is aligned. A read whose address is taken on the fourth core_clk edge after
+       the edge that takes the ODU4 block that changes it, or later, shows the change.
    * - STATUS
      - 1
      - AIS_ACTIVE
-     - the frame being issued is ODU-AIS
+     - 1 from the first ODU-AIS block issued until a frame that is not ODU-AIS starts, so in a
+       frame that turns to ODU-AIS it rises at that row
    * - STATUS
      - 7:4
      - UNDERRUN[3:0]
@@ -596,9 +601,10 @@ Register map
 The counters are 32 bits wide and wrap. They count on core_clk and are cleared by a core reset.
 FRAME_COUNT counts every frame start issued, including ODU-AIS frames and the frames discarded while
 the lanes are flushed after a ser reset. ROW_DROP_COUNT counts every row that is released from the
-row buffer without being sent, whatever the cause. Rows that are issued while the lanes are flushed
-after a ser reset go into the pipeline as usual and are discarded at the lane banks, so they count
-as sent and not in ROW_DROP_COUNT. UNDERRUN_COUNT counts each lane's underrun flag once when it
+row buffer without being sent, whatever the cause. A partly written row that a SOF error overwrites
+is not counted. Rows that are issued while the lanes are flushed after a ser reset go into the
+pipeline as usual and are discarded at the lane banks, so they count as sent and not in
+ROW_DROP_COUNT. UNDERRUN_COUNT counts each lane's underrun flag once when it
 rises, so it grows by at most four between ser resets. The read registers hold the values of the
 last snapshot and are cleared by a core reset and by an AXI reset, so they read 0 until the next
 SNAPSHOT write. STATUS is live, and its UNDERRUN bits reach it through a two-stage synchronizer.
@@ -643,8 +649,9 @@ Where requests meet
    * - ERR_INSERT against resets
      - A core reset clears the pending requests. A request whose register write (the edge on which
        ``s_axi_bvalid`` rises) comes while core_rst_n is low, or before c4 after it rises, is dropped.
-       An AXI reset keeps every request that the core already holds. Neither reset, nor both
-       together, ever creates a request.
+       An AXI reset keeps every request that the core already holds. A request that falls to a frame
+       discarded after a ser reset does not reach the line. Neither reset, nor both together, ever
+       creates a request.
    * - SNAPSHOT against resets
      - A SNAPSHOT write during a core reset is dropped, and the read registers stay at 0.
    * - LANE_MAP write that is not a permutation
@@ -685,8 +692,10 @@ rises clear of a clock edge. In silicon the synchronizer may take one edge more.
      - AWREADY, WREADY, ARREADY, BVALID and RVALID fall at once. ``axi_phase`` is 0 from the first
        core_clk edge, and axi_clk stops low. The ODU4 input and the lanes run on.
      - The divider restarts. ``axi_phase`` is high in the cycle before c4, and R1 is c4. The
-       registers are reset on R1 and R2. AWREADY, WREADY and ARREADY rise after R3 (c8), so the
-       first address or data can be taken on R4 (c10). The register reset values take effect in the
+       registers are reset on R1 and R2. At power-up, TTI and SM_CONTROL are unknown until then, and
+       frames sent before then carry unknown TTI and SM bytes, while CONTROL and LANE_MAP act with
+       their reset values. AWREADY, WREADY and ARREADY rise after R3 (c8), so the first address or
+       data can be taken on R4 (c10). The register reset values take effect in the
        data path at the next frame start.
    * - ``ser_rst_n``
      - The lanes send at most one more word, then zeros. ``odu_ready`` and the AXI slave are not

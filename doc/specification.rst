@@ -172,9 +172,10 @@ sent, after ODU-AIS substitution and before FEC and scrambling. It is written in
 of frame ``i + 2`` (ITU-T G.709, clause 15). The BIP-8 byte of the first two frames after a core
 reset is ``00``.
 
-A frame or the rest of a frame sent as ODU-AIS is all ones outside bytes 0 to 13 of row 0, block
-column 0. When the whole frame is ODU-AIS, GCC0 and RES (bytes 10 to 13) are zero, and the OPU4
-overhead (bytes 14 and 15) is all ones. FAS, LLM, MFAS and SM are inserted as usual.
+A frame or the rest of a frame sent as ODU-AIS is all ones in block columns 0 to 238 outside bytes
+0 to 13 of row 0, block column 0, and its parity is computed as for any frame. When the whole frame
+is ODU-AIS, GCC0 and RES (bytes 10 to 13) are zero, and the OPU4 overhead (bytes 14 and 15) is all
+ones. FAS, LLM, MFAS and SM are inserted as usual.
 
 Error insertion acts on whole frames, as taken at the frame start.
 
@@ -350,7 +351,9 @@ When ``urgent`` is high and the due row is not in the head bank, the sequencer s
 the frame as ODU-AIS. ODU-AIS slots need no data, so the write bank fills at one slot a cycle and
 is full before the read bank runs out. While a frame is in ODU-AIS, any ready head bank holding row
 1, 2 or 3 is dropped at once, and each dropped row is counted. AIS_COUNT counts each frame that is
-sent fully or partly as ODU-AIS once, and ``STATUS.AIS_ACTIVE`` is 1 while it is being issued.
+sent fully or partly as ODU-AIS once. ``STATUS.AIS_ACTIVE`` is 1 from the first ODU-AIS block
+issued until a frame that is not ODU-AIS starts, so in a frame that turns to ODU-AIS it rises at
+that row.
 
 If the late row is row 0 (OTU4 row 1), the input frame being received is kept. Its rows stay in the
 row buffer, the mapper is held back by ``odu_ready``, and the frame is sent whole at the next frame
