@@ -8,8 +8,9 @@ set backend_threads [env_or PNR_THREADS 8]
 
 # Scenes
 # Repair and reports run in both modes at the slow and fast corners together; the
-# typical corner is read only for its own hand-off view.
-set shift_sdc [file join $root constraints otu4_tx_shift.sdc]
+# typical corner is read only for its own hand-off view. The shift mode leaves scan_en free,
+# so it times the shift cycles, the capture cycle and the scan_en pins.
+set shift_sdc [env_or PNR_SHIFT_SDC [file join $root constraints otu4_tx_shift_1_3.sdc]]
 set repair_scenes {func_ss func_ff shift_ss shift_ff}
 set corner_process {ss SS ff FF tt TT}
 set corner_library_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
@@ -142,36 +143,23 @@ set extraction_hold_gap 5
 set repair_hold_margin [expr {$hold_margin + $extraction_hold_gap}]
 set hold_buffer_percent 30
 
-# Release
-# Release 1.2 repairs hold with the kit's hold cells and orders the scan chains by clock leaf
-# once the tree is built. Without PNR_RELEASE every stage builds release 1.0 as released.
-set release [env_or PNR_RELEASE 1.0]
-if {$release ni {1.0 1.2}} {
-  error "settings: PNR_RELEASE is $release, not 1.0 or 1.2"
-}
-
 # Hold cells, smallest first
-# Each hold cell of release 1.2 is swapped down to the smallest of these that still meets the
-# repair target, because a repair picks one cell for all its ends. Hold repair keeps the setup
-# margin and the extraction gap, since HB4xp67 adds 75 to 100 ps at SS.
+# Each hold cell is swapped down to the smallest of these that still meets the repair target,
+# because a repair picks one cell for all its ends. Hold repair keeps the setup margin and the
+# extraction gap, since HB4xp67 adds 75 to 100 ps at SS.
 set hold_cell_masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_setup_margin [expr {$setup_margin + $extraction_hold_gap}]
 
 # Hold target of the ECO stage
-# In release 1.2 the ECO repairs only the ends that miss, and its own new wires took them from
-# 15.0 ps to 14.3 ps once extracted, so it aims 2 ps higher.
-set eco_hold_margin $repair_hold_margin
-if {$release eq "1.2"} {
-  set eco_hold_margin [expr {$repair_hold_margin + 2}]
-}
+# The ECO repairs only the ends that miss, and its own new wires took them from 15.0 ps to
+# 14.3 ps once extracted (run R09), so it aims 2 ps higher.
+set eco_hold_margin [expr {$repair_hold_margin + 2}]
 
-# Setup bar of release 1.2
-# Release 1.1 signed off with 105 ps of setup slack, and release 1.2 must keep 100 ps of it, so
-# its repairs aim the flow's margin above that bar, and hold repair keeps the gap on top.
-if {$release eq "1.2"} {
-  set setup_margin [expr {100 + $setup_margin}]
-  set hold_setup_margin [expr {$setup_margin + $extraction_hold_gap}]
-}
+# Setup bar
+# The layout keeps 100 ps of setup slack, so its repairs aim the flow's margin above that bar,
+# and hold repair keeps the gap on top.
+set setup_margin [expr {100 + $setup_margin}]
+set hold_setup_margin [expr {$setup_margin + $extraction_hold_gap}]
 
 # Slew and load margins of the ECO's design repair, in percent of the Liberty limits
 set eco_slew_margin 10

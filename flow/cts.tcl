@@ -399,12 +399,10 @@ report_scene_slack
 report_clock_trees
 report_lane_pins
 
-# Order the chains by clock leaf, in release 1.2 alone
-if {$release eq "1.2"} {
-  source [file join $root flow scan_reorder.tcl]
-  summary_line $scan_reorder_summary
-  estimate_parasitics -placement
-}
+# Order the chains by clock leaf
+source [file join $root flow scan_reorder.tcl]
+summary_line $scan_reorder_summary
+estimate_parasitics -placement
 
 # Keep the lane output paths as built
 # Repair must not buffer between a lane flop and its pin, or the lane's 41 pins drift apart.

@@ -4,8 +4,6 @@ source [file join [file dirname [info script]] backend_settings.tcl]
 
 set mode [env_or PNR_SDC_MODE func]
 set corner [string tolower [env_or PNR_SDC_CORNER ss]]
-# Release 1.3 gives its own shift constraints
-set shift_sdc [env_or PNR_SHIFT_SDC $shift_sdc]
 set mode_sdcs [dict create func $func_sdc shift $shift_sdc]
 if {![dict exists $mode_sdcs $mode]} {
   error "hand-off constraints: unknown mode $mode"

@@ -56,19 +56,14 @@ proc swap_hold_cells_down {insts margin} {
 }
 
 # Repair hold in every scene of the stage
-# Release 1.0 repairs with buffers alone. Release 1.2 frees the hold cells for this repair only,
-# keeps the setup margin and the extraction gap on every path that it slows, and swaps each new
-# cell down afterwards. HB1xp67 is left out of the repair itself, which otherwise strings several
+# The repair frees the hold cells for itself only, keeps the setup margin and the extraction gap
+# on every path that it slows, and swaps each new cell down afterwards. HB1xp67 is left out of the repair itself, which otherwise strings several
 # of them on an end that one larger cell serves, and is reached by the swap. The repair must
 # leave alone the ends that already meet the target: release 1.0's ECO stage gave 2,149 buffers
 # to 46 ends below it, and 2,043 of them went on ends that met it.
 proc repair_hold {{margin ""}} {
   if {$margin eq ""} {
     set margin $::repair_hold_margin
-  }
-  if {$::release eq "1.0"} {
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $::hold_buffer_percent
-    return
   }
   set before [instance_names]
   unset_dont_use [lrange $::hold_cell_masters 1 end]

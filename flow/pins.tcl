@@ -57,37 +57,36 @@ foreach group $notch_edge_groups {
 close $notch_pin_table
 puts "pins: $order pins on the notch edge from y = [format %.2f $notch_top] down"
 
-# Release 1.2 keeps release 1.1's pins
-# Pin placement follows the netlist, so a new implementation would move the left and bottom
-# edge pins; release 1.2 places each of them where release 1.1 has it.
-if {[env_or PNR_RELEASE 1.0] eq "1.2"} {
-  set pin_table [open [file join $root release pins_release_1_1.csv]]
-  set table_pins 0
-  while {[gets $pin_table line] >= 0} {
-    if {[string match #* $line] || [string match pin,* $line]} {
-      continue
-    }
-    lassign [split $line ,] port layer x y width height
-    if {[string match fwd_clk* $port] || [string match lane* $port] || $port in {ser_clk ser_rst_n}} {
-      continue
-    }
-    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
-    incr table_pins
+# Place the left and bottom edge pins where release 1.1 has them
+# Pin placement follows the netlist, so a new implementation would move them, and the chip's
+# wiring to the block is drawn to release 1.1's pins.
+set pin_table [open [file join $root release pins_release_1_1.csv]]
+set table_pins {}
+while {[gets $pin_table line] >= 0} {
+  if {[string match #* $line] || [string match pin,* $line]} {
+    continue
   }
-  close $pin_table
-  puts "pins: $table_pins left and bottom edge pins placed as in release 1.1"
-  return
+  lassign [split $line ,] port layer x y width height
+  if {[string match fwd_clk* $port] || [string match lane* $port] || $port in {ser_clk ser_rst_n}} {
+    continue
+  }
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set table_pins $port 1
 }
+close $pin_table
+puts "pins: [dict size $table_pins] left and bottom edge pins placed as in release 1.1"
 
-# ODU4 input on the left edge, between the row buffer and the upper lane banks
-set odu_bottom [expr {$row_buffer_top + 2 * $macro_halo}]
-set odu_top [expr {$upper_bank1_y - 2 * $macro_halo}]
-set_io_pin_constraint -pin_names [get_ports odu_*] -region left:$odu_bottom-$odu_top
-
-# AXI4-Lite, clocks, resets and test on the bottom edge, right of the row buffer
-set bottom_left [expr {$row_buffer_right + $pin_channel}]
-set bottom_right [expr {$die_side - $core_margin - 4.0}]
-set bottom_ports [get_ports {s_axi_* core_clk core_rst_n axi_rst_n axi_phase scan_* test_mode}]
-set_io_pin_constraint -pin_names $bottom_ports -region bottom:$bottom_left-$bottom_right
-
-place_pins -hor_layers $pin_layer_vertical_edge -ver_layers $pin_layer_horizontal_edge -min_distance 4 -min_distance_in_tracks
+# Stop on a port that the table does not place
+set unplaced {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[string match fwd_clk* $name] || [string match lane* $name] || $name in {ser_clk ser_rst_n}} {
+    continue
+  }
+  if {![dict exists $table_pins $name]} {
+    lappend unplaced $name
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "pins: [llength $unplaced] ports have no place in the pin table: [lrange $unplaced 0 9]"
+}
