@@ -1,9 +1,8 @@
-# Release 1.4: spare cells in the base layers
+# Spare cells in the base layers
 
 source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join $root flow stage_reports.tcl]
-set shift_sdc [env_or PNR_SHIFT_SDC [file join $root constraints otu4_tx_shift_1_3.sdc]]
-set start_db [env_or PNR_START_DB [file join $root build release_1_3 pnr final.odb]]
+set start_db [env_or PNR_START_DB [file join $root build pnr final.odb]]
 
 # Spare plan
 # A tile is the core's side over twelve, so that the notch's edges fall on tile edges. Gates are the
@@ -42,7 +41,7 @@ set leaf_slew_bar 45.0
 set stub_limit 10.0
 set leaf_sink_masters {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_R SDFHx2_ASAP7_75t_L}
 
-# Read release 1.3's final database at SS, FF and TT in both modes
+# Read the final layout's database at SS, FF and TT in both modes
 # The typical corner is named first, so that properties read without a scene are typical ones.
 set ::clock_tree_built 1
 set_thread_count $backend_threads
@@ -79,7 +78,7 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef [stage_file spare_start spef]
 read_spef [stage_file spare_start spef]
 open_summary 5_eco
-summary_line "release 1.3's final layout, extracted"
+summary_line "the final layout, extracted"
 report_scene_slack
 set slack_before {}
 foreach scene $repair_scenes {
@@ -177,7 +176,7 @@ dict for {y fills} $fill_by_row {
   }
 }
 
-# Stretches under signal wires on M1 and M2, from release 1.3's DEF
+# Stretches under signal wires on M1 and M2, from the final layout's DEF
 # A spare cell there would short those wires or leave its pins no way in, and the function's
 # wires stay as they are, so spares go only where the lowest layers are free.
 set blockage_file [env_or PNR_SPARE_BLOCKAGE [file join $out_dir route_blockage.txt]]
