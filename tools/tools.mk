@@ -13,12 +13,9 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
   $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 TOOL_VERSIONS = $(shell $(SYNTH_TOOL) --version; $(PNR_TOOL) -version; $(EQ_TOOL) --version)
-LAYOUT_STAMP_WORDS = $(TOOL_VERSIONS)$(if $(filter-out 1.0,$(RELEASE)), release $(RELEASE))
 
 # Synthesis
 # The netlist is rebuilt only when the hash of the RTL, the constraints or the script changes.
-# A release that lays out the patched copy takes its netlist from the rules of functional ECO 1.
-ifeq ($(SYN_DIR),$(BUILD)/syn)
 $(SYN_DIR)/inputs.sha256: $(SYN_DIR)/rtl.f FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) $(SYN_DIR)/rtl.f tools/synth.tcl,$(TOOL_VERSIONS))
 
@@ -27,25 +24,23 @@ $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
 	rm -rf $(SYN_DIR)/stages
 	$(SYNTH_TOOL) tools/synth.tcl $(CURDIR) $(SYN_DIR)/rtl.f $(SYN_DIR) $(THREADS) 2>&1 | tee $(SYN_DIR)/synth.log
 	@grep -h "FLOW-040" $(SYN_DIR)/synth.log || true
-endif
 
 # Layout
-# Each layout script takes its netlist, constraints, output folder and thread count from the
+# Each layout script takes its netlist, constraints, folders and thread count from the
 # environment. A stage is redone when the hash of its input database or of its scripts changes.
-# PNR_RELEASE gives the layout settings; release 1.3 takes release 1.2's.
-PNR_RELEASE ?= $(RELEASE)
-PNR_ENV = PNR_NETLIST=$(CURDIR)/$(SYN_NETLIST) PNR_SDC=$(CURDIR)/$(FUNC_SDC) PNR_OUT_DIR=$(CURDIR)/$(PNR_DIR) \
-  PNR_THREADS=$(THREADS) PNR_RELEASE=$(PNR_RELEASE) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks
-PNR_RUN = $(PNR_ENV) $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
-
-# A stage on another release's database: log file, script; the caller sets the folders
-stage_run = PNR_THREADS=$(THREADS) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks $(PNR_TOOL) -exit -no_splash -threads $(THREADS) \
-  -log $(1) $(2)
+# The layout stages write build/pnr; the spare stage and the release's final rules write the
+# release's own folders, starting from build/pnr's final database.
+PNR_ENV = PNR_NETLIST=$(CURDIR)/$(SYN_NETLIST) PNR_SDC=$(CURDIR)/$(FUNC_SDC) PNR_SHIFT_SDC=$(CURDIR)/$(SHIFT_SDC) \
+  PNR_THREADS=$(THREADS) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks
+PNR_RUN = $(PNR_ENV) PNR_OUT_DIR=$(CURDIR)/$(PNR_DIR) PNR_HANDOFF_DIR=$(CURDIR)/$(PNR_DIR)/views \
+  $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
+RELEASE_RUN = $(PNR_ENV) PNR_OUT_DIR=$(CURDIR)/$(RELEASE_PNR) PNR_HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) \
+  PNR_START_DB=$(CURDIR)/$(PNR_DIR)/final.odb $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
 PNR_COMMON = $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl $(wildcard tools/hooks/*.tcl)
 BACKEND_COMMON = $(PNR_COMMON) flow/backend_settings.tcl flow/hold_repair.tcl flow/stage_reports.tcl
 
 $(PNR_DIR)/place.sha256: $(SYN_NETLIST) FORCE
-	$(call content_stamp,$(SYN_NETLIST) $(PNR_COMMON) $(PLACE_INPUTS),$(LAYOUT_STAMP_WORDS))
+	$(call content_stamp,$(SYN_NETLIST) $(PNR_COMMON) $(PLACE_INPUTS),$(TOOL_VERSIONS))
 
 $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/place.sha256
 	@for script in $(PLACE_SCRIPTS); do \
@@ -54,37 +49,55 @@ $(PLACED_DEF) $(PLACED_NETLIST) &: $(PNR_DIR)/place.sha256
 	done
 
 $(PNR_DIR)/cts.sha256: $(PLACED_DEF) FORCE
-	$(call content_stamp,$(PNR_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl,$(LAYOUT_STAMP_WORDS))
+	$(call content_stamp,$(PNR_DIR)/2_place.odb $(BACKEND_COMMON) flow/cts.tcl flow/scan_reorder.tcl,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/3_cts.odb: $(PNR_DIR)/cts.sha256
 	@echo "layout: flow/cts.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/cts.log flow/cts.tcl
 
 $(PNR_DIR)/route.sha256: $(PNR_DIR)/3_cts.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/3_cts.odb $(BACKEND_COMMON) flow/route.tcl,$(LAYOUT_STAMP_WORDS))
+	$(call content_stamp,$(PNR_DIR)/3_cts.odb $(BACKEND_COMMON) flow/route.tcl,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/4_route.odb: $(PNR_DIR)/route.sha256
 	@echo "layout: flow/route.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/route.log flow/route.tcl
 
 $(PNR_DIR)/eco.sha256: $(PNR_DIR)/4_route.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/4_route.odb $(BACKEND_COMMON) flow/eco.tcl,$(LAYOUT_STAMP_WORDS))
+	$(call content_stamp,$(PNR_DIR)/4_route.odb $(BACKEND_COMMON) flow/eco.tcl,$(TOOL_VERSIONS))
 
 $(PNR_DIR)/5_eco.odb: $(PNR_DIR)/eco.sha256
 	@echo "layout: flow/eco.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/eco.log flow/eco.tcl
 
 $(PNR_DIR)/final.sha256: $(PNR_DIR)/5_eco.odb FORCE
-	$(call content_stamp,$(PNR_DIR)/5_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(LAYOUT_STAMP_WORDS))
+	$(call content_stamp,$(PNR_DIR)/5_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
 
-$(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(PNR_DIR)/final.sha256
+$(LAYOUT_DEF) $(PNR_DIR)/final.odb &: $(PNR_DIR)/final.sha256
 	@echo "layout: flow/finish.tcl"
 	$(PNR_RUN) -log $(PNR_DIR)/finish.log flow/finish.tcl
+
+# Spare cells in the fill of the final layout
+$(RELEASE_PNR)/spare.sha256: $(LAYOUT_DEF) FORCE
+	$(call content_stamp,$(PNR_DIR)/final.odb $(LAYOUT_DEF) $(BACKEND_COMMON) flow/spare_1_4.tcl scripts/route_blockage.py,$(TOOL_VERSIONS) $(SPARE_TILES))
+
+$(RELEASE_PNR)/5_eco.odb: $(RELEASE_PNR)/spare.sha256
+	@echo "layout: flow/spare_1_4.tcl"
+	python3 scripts/route_blockage.py $(LAYOUT_DEF) --out $(RELEASE_PNR)/route_blockage.txt
+	PNR_SPARE_TILES="$(SPARE_TILES)" $(RELEASE_RUN) -log $(RELEASE_PNR)/spare.log flow/spare_1_4.tcl
+	cp $(PNR_DIR)/scan_chains.csv $(RELEASE_PNR)/scan_chains.csv
+
+# Final database, netlist, abstract and parasitics of the release
+$(RELEASE_PNR)/final.sha256: $(RELEASE_PNR)/5_eco.odb FORCE
+	$(call content_stamp,$(RELEASE_PNR)/5_eco.odb $(BACKEND_COMMON) flow/finish.tcl,$(TOOL_VERSIONS))
+
+$(FINAL_DEF) $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef &: $(RELEASE_PNR)/final.sha256
+	@echo "layout: flow/finish.tcl on the release"
+	$(RELEASE_RUN) -log $(RELEASE_PNR)/finish.log flow/finish.tcl
 
 # Timing views, one session for each corner
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DEF)
 	@echo "layout: timing view $*"
-	PNR_VIEW_CORNER=$$(echo $* | tr A-Z a-z) $(PNR_RUN) -log $(PNR_DIR)/timing_view_$*.log flow/timing_view.tcl
+	PNR_VIEW_CORNER=$$(echo $* | tr A-Z a-z) $(RELEASE_RUN) -log $(RELEASE_PNR)/timing_view_$*.log flow/timing_view.tcl
 
 # Equivalence
 .PHONY: eqcheck eqcheck-synth
@@ -128,35 +141,3 @@ $(EQ_DIR)/placed/pass: $(PLACED_NETLIST)
 	$(call eq_prepare,$(EQ_DIR)/placed,--remove-port scan_out,'TAPCELL*')
 	python3 tools/drop_ports.py scan_out < $(PLACED_NETLIST) > $(EQ_DIR)/placed/in/net.v
 	$(call eq_run,$(EQ_DIR)/placed)
-
-# Synthesis of the ECO's patched copy, with the script and constraints of release 1.0
-$(ECO1_DIR)/syn/inputs.sha256: $(ECO1_DIR)/design.json FORCE
-	$(call content_stamp,$$(cat $(ECO1_DIR)/rtl.f) $(ECO1_DIR)/rtl.f $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS))
-
-$(ECO1_DIR)/syn/$(TOP).v: $(ECO1_DIR)/syn/inputs.sha256
-	@echo "synth: patched copy of functional ECO 1, $(THREADS) threads"
-	rm -rf $(@D)/stages
-	$(SYNTH_TOOL) tools/synth.tcl $(CURDIR) $(ECO1_DIR)/rtl.f $(@D) $(THREADS) 2>&1 | tee $(@D)/synth.log
-
-# Synthesis of ECO 2's patched copy, with the script and constraints of release 1.0
-$(ECO2_DIR)/syn/inputs.sha256: $(ECO2_DIR)/design.json FORCE
-	$(call content_stamp,$$(cat $(ECO2_DIR)/rtl.f) $(ECO2_DIR)/rtl.f $(FUNC_SDC) tools/synth.tcl,$(TOOL_VERSIONS))
-
-$(ECO2_DIR)/syn/$(TOP).v: $(ECO2_DIR)/syn/inputs.sha256
-	@echo "synth: patched copy of ECO 2, $(THREADS) threads"
-	rm -rf $(@D)/stages
-	$(SYNTH_TOOL) tools/synth.tcl $(CURDIR) $(ECO2_DIR)/rtl.f $(@D) $(THREADS) 2>&1 | tee $(@D)/synth.log
-
-# Functional ECO 1 on release 1.0's final database
-# A make that runs release 1.0's rules on the ECO's folders leaves this stage out.
-ifneq ($(PNR_DIR),$(ECO1_PNR))
-ECO1_PNR_RUN = PNR_OUT_DIR=$(CURDIR)/$(ECO1_PNR) PNR_START_DB=$(CURDIR)/$(RELEASE_PNR_DIR)/final.odb \
-  PNR_THREADS=$(THREADS) FLOW_HOOK_DIR=$(CURDIR)/tools/hooks $(PNR_TOOL) -exit -no_splash -threads $(THREADS)
-
-$(ECO1_PNR)/eco1.sha256: $(RELEASE_PNR_DIR)/final.def FORCE
-	$(call content_stamp,$(RELEASE_PNR_DIR)/final.odb $(BACKEND_COMMON) flow/eco1.tcl,$(TOOL_VERSIONS))
-
-$(ECO1_PNR)/5_eco.odb: $(ECO1_PNR)/eco1.sha256
-	@echo "layout: flow/eco1.tcl"
-	$(ECO1_PNR_RUN) -log $(ECO1_PNR)/eco1.log flow/eco1.tcl
-endif
