@@ -1,4 +1,4 @@
-# Picture of release 1.4's spare cells
+# Picture of the spare cells
 
 source [file join [file dirname [info script]] settings.tcl]
 
