@@ -1,10 +1,19 @@
 #!/usr/bin/env bash
-# Build and run the top-level testbench and the lane FIFO unit test
+# Build and run the top-level testbench and the unit tests
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-BUILD=build/tb
+# Pick the part to run: the default set, the rate runs, or the reset assertion test alone
+PART=default
+case "${1:-}" in
+  --long) PART=long ;;
+  --reset-assert) PART=reset_assert ;;
+  "") ;;
+  *) echo "usage: $0 [--long | --reset-assert]"; exit 2 ;;
+esac
+
+BUILD=${BUILD_DIR:-build/tb}
 THREADS=${THREADS:-3}
 PERIOD_NS=${PERIOD_NS:-1.0}
 KIT=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -41,6 +50,18 @@ RUNS=(
   "+test=far_end +seed=11"
   "+test=fas_error_and_id +seed=12"
 )
+
+# Rate runs, too long for the sign-off's bench
+GAP_MAX_BURST=${GAP_MAX_BURST:-240}
+GAP_MAX_EVEN=${GAP_MAX_EVEN:-0}
+LONG_RUNS=(
+  "+test=even_rate +seed=21 +frames=60"
+  "+test=even_rate +seed=22 +frames=60"
+  "+test=even_late_row +seed=23 +gap_max_even=$GAP_MAX_EVEN"
+  "+test=even_late_row +seed=24 +gap_max_even=$GAP_MAX_EVEN"
+  "+test=backlog_gap +seed=25 +gap_max_burst=$GAP_MAX_BURST"
+  "+test=backlog_gap +seed=26 +gap_max_burst=$GAP_MAX_BURST"
+)
 if [ -f design.json ]; then
   RTL_FILES=$(read_design rtl)
   if [ -n "$(read_design bench)" ]; then
@@ -53,6 +74,16 @@ if [ -f design.json ]; then
 else
   RTL_FILES="rtl/otu4_pkg.sv $(ls rtl/*.sv | grep -v otu4_pkg.sv | tr '\n' ' ')"
 fi
+if [ "$PART" = long ]; then
+  RUNS=("${LONG_RUNS[@]}")
+fi
+
+# Take the RTL from another folder where RTL_DIR names one
+RTL=${RTL_DIR:-rtl}
+if [ -n "${RTL_DIR:-}" ]; then
+  RTL_FILES=$(echo "$RTL_FILES" | sed "s#\(^\| \)rtl/#\1$RTL_DIR/#g")
+  echo "run_bench: RTL from $RTL_DIR"
+fi
 
 # Add the SRAM models and the kit cells the wrappers use
 EXTRA="tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv"
@@ -63,51 +94,78 @@ for cells in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v 
   esac
 done
 
-# Build the bench as sign-off does
-echo "run_bench: building otu4_tx_tb"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
-  -j "$THREADS" --top-module otu4_tx_tb -Mdir "$BUILD/obj" \
-  $RTL_FILES $EXTRA $BENCH_FILES > "$BUILD/logs/build.log" 2>&1 || {
-    tail -30 "$BUILD/logs/build.log"
-    echo "run_bench: build failed"
-    exit 1
-  }
-
-# Run every entry with the core period appended
 failed=0
-total_start=$(date +%s%N)
-for entry in "${RUNS[@]}"; do
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  log="$BUILD/logs/${name//[^A-Za-z0-9_.,=-]/_}.log"
+if [ "$PART" != reset_assert ]; then
+  # Build the bench as sign-off does
+  echo "run_bench: building otu4_tx_tb"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+    -j "$THREADS" --top-module otu4_tx_tb -Mdir "$BUILD/obj" \
+    $RTL_FILES $EXTRA $BENCH_FILES > "$BUILD/logs/build.log" 2>&1 || {
+      tail -30 "$BUILD/logs/build.log"
+      echo "run_bench: build failed"
+      exit 1
+    }
+
+  # Run every entry with the core period appended
+  total_start=$(date +%s%N)
+  for entry in "${RUNS[@]}"; do
+    name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+    log="$BUILD/logs/${name//[^A-Za-z0-9_.,=-]/_}.log"
+    start=$(date +%s%N)
+    # shellcheck disable=SC2086
+    "$BUILD/obj/Votu4_tx_tb" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+    seconds=$(awk -v a="$start" -v b="$(date +%s%N)" 'BEGIN { printf "%.1f", (b - a) / 1e9 }')
+    last=$(grep -v '^- ' "$log" | tail -1)
+    figure=$(grep -h '^FIGURE' "$log" | tr '\n' ' ' || true)
+    if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
+      printf 'run_bench: %-32s PASS %6s s %s\n' "$name" "$seconds" "$figure"
+    else
+      failed=$((failed + 1))
+      printf 'run_bench: %-32s FAIL %6s s (%s)\n' "$name" "$seconds" "$log"
+      grep -m 5 'ERROR\|%Error' "$log" | sed 's/^/    /' || true
+    fi
+  done
+  awk -v a="$total_start" -v b="$(date +%s%N)" 'BEGIN { printf "run_bench: all runs took %.1f s\n", (b - a) / 1e9 }'
+fi
+
+if [ "$PART" = default ]; then
+  # Lane FIFO unit test at every even depth
+  echo "run_bench: building lane_fifo_tb"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$THREADS" --top-module lane_fifo_tb \
+    -Mdir "$BUILD/fifo_obj" tests/lane_fifo_tb.sv "$RTL/lane_fifo.sv" "$RTL/sync_cell.sv" "$RTL/clock_gate.sv" \
+    "$KIT/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$KIT/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+    > "$BUILD/logs/fifo_build.log" 2>&1 || {
+      tail -30 "$BUILD/logs/fifo_build.log"
+      echo "run_bench: lane_fifo_tb build failed"
+      exit 1
+    }
+  "$BUILD/fifo_obj/Vlane_fifo_tb" +seed=1 | tee "$BUILD/logs/lane_fifo.log" | grep '^lane_fifo:'
+  if ! grep -q '^lane_fifo: 9 passed, 0 failed' "$BUILD/logs/lane_fifo.log"; then
+    failed=$((failed + 1))
+  fi
+fi
+
+# Reset assertion unit test, which looks inside the design
+if [ "$PART" != long ]; then
+  echo "run_bench: building reset_assert_tb"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+    -j "$THREADS" --top-module reset_assert_tb -Mdir "$BUILD/reset_obj" \
+    $RTL_FILES $EXTRA tests/reset_assert_tb.sv > "$BUILD/logs/reset_build.log" 2>&1 || {
+      tail -30 "$BUILD/logs/reset_build.log"
+      echo "run_bench: reset_assert_tb build failed"
+      exit 1
+    }
   start=$(date +%s%N)
-  # shellcheck disable=SC2086
-  "$BUILD/obj/Votu4_tx_tb" $entry "+period_ns=$PERIOD_NS" > "$log" 2>&1 || true
+  "$BUILD/reset_obj/Vreset_assert_tb" +seed=1 > "$BUILD/logs/reset_assert.log" 2>&1 || true
   seconds=$(awk -v a="$start" -v b="$(date +%s%N)" 'BEGIN { printf "%.1f", (b - a) / 1e9 }')
-  last=$(grep -v '^- ' "$log" | tail -1)
-  figure=$(grep -h '^FIGURE' "$log" | tr '\n' ' ' || true)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error' "$log"; then
-    printf 'run_bench: %-32s PASS %6s s %s\n' "$name" "$seconds" "$figure"
+  grep '^reset_assert:' "$BUILD/logs/reset_assert.log" | tail -2
+  if [ "$(grep -v '^- ' "$BUILD/logs/reset_assert.log" | tail -1)" = "RESET ASSERT PASS" ]; then
+    echo "run_bench: reset_assert PASS $seconds s"
   else
     failed=$((failed + 1))
-    printf 'run_bench: %-32s FAIL %6s s (%s)\n' "$name" "$seconds" "$log"
-    grep -m 5 'ERROR\|%Error' "$log" | sed 's/^/    /' || true
+    echo "run_bench: reset_assert FAIL $seconds s ($BUILD/logs/reset_assert.log)"
+    grep -m 5 'ERROR\|%Error' "$BUILD/logs/reset_assert.log" | sed 's/^/    /' || true
   fi
-done
-awk -v a="$total_start" -v b="$(date +%s%N)" 'BEGIN { printf "run_bench: all runs took %.1f s\n", (b - a) / 1e9 }'
-
-# Lane FIFO unit test at every even depth
-echo "run_bench: building lane_fifo_tb"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$THREADS" --top-module lane_fifo_tb \
-  -Mdir "$BUILD/fifo_obj" tests/lane_fifo_tb.sv rtl/lane_fifo.sv rtl/sync_cell.sv rtl/clock_gate.sv \
-  "$KIT/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$KIT/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
-  > "$BUILD/logs/fifo_build.log" 2>&1 || {
-    tail -30 "$BUILD/logs/fifo_build.log"
-    echo "run_bench: lane_fifo_tb build failed"
-    exit 1
-  }
-"$BUILD/fifo_obj/Vlane_fifo_tb" +seed=1 | tee "$BUILD/logs/lane_fifo.log" | grep '^lane_fifo:'
-if ! grep -q '^lane_fifo: 9 passed, 0 failed' "$BUILD/logs/lane_fifo.log"; then
-  failed=$((failed + 1))
 fi
 
 if [ "$failed" -ne 0 ]; then
