@@ -298,58 +298,70 @@ The pack register needs at most 3 cycles for a group, and the next group cannot 
 5 cycles after the last one, because its five blocks come from five different slots. The pack is
 therefore free again before the next copy, and no idle cycles are inserted.
 
-A bank is full after 24 groups, which is 60 words (addresses 0 to 59) or 15,360 bits, and then the
-writer moves to the other bank. A 64-word bank would be 25.6 groups, so its last two words would
-need the first blocks of a group that belongs to the other bank, and the bank would be written
-while it is read. Sixty words end exactly on a group boundary and fill 94% of half a frame per lane
-(16,320 bits).
+The two banks of a lane form one ring of 120 words. The writer fills a bank's 60 words (addresses
+0 to 59), which is 24 groups or 15,360 bits, and goes on at address 0 of the other bank. A 64-word
+bank would be 25.6 groups, so a group would be split between the banks. Sixty words end exactly on
+a group boundary and fill 94% of half a frame per lane (16,320 bits).
 
-The reader moves a full bank through a 256-to-40 gearbox into the lane FIFO whenever the FIFO has
-room. Sixty words are exactly 384 lane words. When it has read the last word of a bank it pulses
-``bank_freed`` and moves to the other bank if that bank is full. After a reset the reader starts
-the first time both of its banks are full, so that the writer begins one whole bank ahead of the
-line (see the ODU-AIS rule below for why a smaller lead fails at the average input rate). Once
-started, the reader only waits for a bank if the writer has fallen behind, and that is exactly the
-case that the ODU-AIS rule prevents.
+Each lane bank counts in ``level`` the words written and not yet read. A word counts from the edge
+that writes it, so the reader reads it one edge later at the earliest. After a reset the reader
+starts once ``level`` reaches 60 words, which is about 550 cycles of line time, and from then on it
+reads a word whenever ``level`` is not zero and the gearbox has room. It moves each word through a
+256-to-40 gearbox into the lane FIFO whenever the FIFO has room. Sixty words are exactly 384 lane
+words. Each bank is a single-port SRAM, so when the writer and the reader are in the same bank the
+pack register's write takes the port and the reader waits. A group is written as two or three words
+in a row, so the reader waits at most 3 cycles, while the line takes a word only every 9.16
+cycles. The reader only finds the ring empty if the writer has fallen behind, and that is exactly
+the case that the ODU-AIS rule prevents.
+
+Words 0 and 1 of every five hold an even group, and words 2 to 4 the odd group with the even
+group's carry, so a group's words are free once the reader has read word 1 or word 4 of the five.
+The lane bank then pulses ``group_freed``.
 
 Credits
 -------
 
-The sequencer counts credits in rounds. It starts with 48 (two banks of 24 groups), spends one when
-it sends a slot with ``k mod 20 = 0``, and gains 24 each time all four lanes have pulsed
-``bank_freed`` since the last gain. It sends a slot only when the round that the slot belongs to
-holds a credit, so no stage after it ever waits.
+The sequencer counts credits in rounds. It starts with 28, spends one when it sends a slot with
+``k mod 20 = 0``, and gains one each time all four lanes have pulsed ``group_freed``. The lanes read
+nearly but not exactly in step, so the sequencer counts each lane's pulses, up to three, until every
+lane has one. It sends a slot only when the round that the slot belongs to holds a credit, so no
+stage after it ever waits.
+
+A ring therefore holds at most 28 groups (70 words) that are written or on their way and not yet
+read, and the writer never reaches a word that the reader has not read. The credits come back group
+by group, so the writer keeps whatever lead over the line the input allows, up to 70 words or about
+640 cycles of line time. The count of 28 gives a mapper at the average rate more than a row time of
+gap (see Margins below) while the lane banks add no more than about 650 ns to the block's latency.
 
 ODU-AIS rule
 ------------
 
 A row may arrive late without harm as long as the lane banks still hold enough to cover the time
-it takes to fill the write bank once the row is given up. Each lane bank therefore computes,
-registered,
+that slots issued now take to reach them. Each lane bank therefore computes, registered,
 
 .. code-block:: text
 
-   urgent = reader_active && !write_bank_full &&
-            (9 * read_words_left <= 20 * (24 - write_groups) + 24)
+   urgent = line_running && level <= 6
 
-where ``read_words_left`` counts the words of the bank being read that the reader has not yet
-read, and ``write_groups`` counts the groups already in the write bank. The rule is derived as
-follows.
+where ``level`` counts the words written and not yet read, and ``line_running`` is set once the
+line has begun to drain the lane FIFO. The bound is derived as follows.
 
-* The line takes one 256-bit word every 6.4 ser_clk cycles, which is 9.16 core_clk cycles. The
-  read bank therefore lasts at least ``9 * read_words_left`` core cycles. Rounding 9.16 down makes
-  the rule fire early, and so does leaving out the words that the reader has already put into the
-  lane FIFO.
-* Only a full bank can be read. A part-filled write bank adds nothing to what the line can use, so
-  the blocks in it are not counted (this settles the second review's case R2).
-* Filling the write bank needs ``24 - write_groups`` more rounds of 20 slots, at one slot a cycle at
-  best, which is ``20 * (24 - write_groups)`` cycles.
-* The 24 cycles of margin cover the 8 cycles from issue to staging, the pack register's 3 cycles,
-  the reader's change of bank and the registered ``urgent`` itself.
+* The line takes one 256-bit word every 6.4 ser_clk cycles, which is 9.16 core_clk cycles, so 6
+  words last at least 54 core cycles. The words that the reader has already put into the gearbox
+  and the lane FIFO are not counted, which makes the rule fire early.
+* The sequencer registers ``urgent`` (1 cycle) and issues its first ODU-AIS slot on the next edge
+  (1 cycle). The lane's group is complete within the 20 slots of that round, its last block
+  reaches the staging register 8 cycles after issue, and the pack register writes the first word
+  2 cycles after the copy, so the ring has a new word at most 32 cycles after ``urgent`` rose. The
+  reader may wait up to 3 more cycles for the port, which makes 35.
+* From then on a group of 2 or 3 words reaches the ring every 20 cycles, which is 2.5 words
+  against the 2.18 that the line takes, so the ring fills again.
+
+The 19 cycles left cover a group that brings only 2 words and the reader's own register stages.
 
 When ``urgent`` is high and the due row is not in the head bank, the sequencer sends the rest of
-the frame as ODU-AIS. ODU-AIS slots need no data, so the write bank fills at one slot a cycle and
-is full before the read bank runs out. While a frame is in ODU-AIS, any ready head bank holding row
+the frame as ODU-AIS. ODU-AIS slots need no data, so the ring fills at one slot a cycle, faster
+than the line empties it. While a frame is in ODU-AIS, any ready head bank holding row
 1, 2 or 3 is dropped at once, and each dropped row is counted. AIS_COUNT counts each frame that is
 sent fully or partly as ODU-AIS once. ``STATUS.AIS_ACTIVE`` is 1 from the first ODU-AIS block
 issued until a frame that is not ODU-AIS starts, so in a frame that turns to ODU-AIS it rises at
@@ -374,14 +386,18 @@ one row once would be late again in every later frame, and every later frame wou
 wholly ODU-AIS. With ``CONTROL.AIS_FORCE`` at 1, taken at the frame start, the whole frame is
 ODU-AIS and every ready head bank, row 0 included, is dropped at once.
 
-The rule leaves only a small margin while the write bank is nearly empty. With the read bank just
-begun and the write bank empty, ``9 * 60 = 540`` against ``20 * 24 + 24 = 504`` leaves 36 cycles.
+Margins
+-------
+
 A mapper at the average rate delivers a row in 292 cycles while the sequencer sends it in 255, so
-the sequencer waits about 37 cycles at every row. If the reader started as soon as its first bank
-was full, the writer would begin with an empty write bank and no lead, ``urgent`` would fire at the
-first row wait, and the first frames after every reset would be ODU-AIS. Starting the reader only
-when both banks are full gives the writer a lead of one bank (about 550 cycles of line time), which
-covers those waits. The cost is about 550 cycles of extra start-up latency.
+the sequencer waits about 37 cycles at every row. The reader starts with 60 words in each ring,
+about 550 cycles of line time, and since the credits come back group by group, the writer keeps
+that lead for as long as the mapper keeps the rate. With a mapper that never sends ahead of the average
+rate, each ring holds 57 to 60 words at every row wait, so ``urgent`` rises only once a row is
+about 450 cycles later than usual. A gap that the mapper does not make up uses that lead for good,
+and a frame sent as ODU-AIS wins back at most the 148 spare cycles of a frame period, because the
+sequencer can issue no faster than one slot a cycle. The interface document gives the gaps that a
+mapper may leave (Rate), and the testbench checks them.
 
 Lane FIFOs
 ----------
@@ -455,7 +471,7 @@ Throughput
    * - physical lane
      - 27.952 Gb/s, one 256-bit word every 9.16 core cycles, one bank of 60 words in 550 cycles
    * - writer against reader
-     - a bank of 24 rounds is written in at least 480 issue cycles and read in 550
+     - a round (2.5 words a lane) is written in at least 20 issue cycles and read in 22.9
 
 The lane banks set the pace. The writer waits for the reader through the credits, and the reader
 never waits for the writer once started, so the FIFOs stay nearly full and the line runs without a
@@ -497,7 +513,10 @@ Clocks and modes
 
 The divider flop is clocked from the core_clk root outside the balanced tree, so that the axi_clk
 leaves end within 40 ps of the core_clk leaves and axi_clk's insertion delay stays within 420 ps.
-``axi_phase`` is high in each core_clk cycle that ends on an axi_clk rising edge.
+``axi_phase`` is high in each core_clk cycle that ends on an axi_clk rising edge. The divider holds
+low while core_axi_reset_q and core_axi_reset are both asserted, so it stops from the third core_clk
+edge after axi_rst_n falls, after at most one more whole axi_clk pulse, and starts again on the
+first core_clk edge after core_axi_reset is released.
 
 The clock domain crossings are the lane FIFO pointers (and the FIFO words that they qualify), the
 underrun flags from ser_clk to core_clk through two-stage synchronizers, and the three reset
@@ -526,10 +545,15 @@ Resets
 
 Each reset input is active low, asynchronous and enters a two-flop synchronizer in every domain that
 must see it. A synchronizer asserts its output at once and releases it on the second clock edge
-after the input rises. The logic behind it uses a synchronous reset. The flops that drive
+after the input rises. The logic behind it uses a synchronous reset. A flop that a reset does not
+clear, a clock gate or the axi_clk divider never takes a reset output that asserts at once in its
+data or enable. It takes a copy that a two-stage synchronizer brings to an edge of its own clock
+(the ``_q`` outputs and ``axi_logic_reset`` below), so that an assertion between two edges cannot
+step part of its state or shorten a clock pulse. The flops that drive
 ``odu_ready``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and
 ``s_axi_rvalid`` are also cleared asynchronously by their domain's synchronizer, so that no port
-takes a transfer while the logic behind it is in reset.
+takes a transfer while the logic behind it is in reset, and so are the AXI slave's flags that hold a
+write's address and data, so that a write that the reset meets is never made.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -546,7 +570,7 @@ takes a transfer while the logic behind it is in reset.
    * - axi_reset
      - axi_rst_n, through core_axi_reset
      - axi_clk
-     - the AXI slave and registers
+     - clears the AXI ready and valid flops at once
    * - ser_reset
      - ser_rst_n
      - ser_clk
@@ -554,15 +578,32 @@ takes a transfer while the logic behind it is in reset.
    * - core_axi_reset
      - axi_rst_n
      - core_clk
-     - holds the divider, guards the toggles
+     - clears the two stages that release axi_reset and the counter snapshots
    * - core_ser_reset
      - ser_rst_n
      - core_clk
-     - flushes the lanes on the core side
+     - clears the lane banks and the core side of the lane FIFOs
    * - ser_core_reset
      - core_rst_n
      - ser_clk
      - stops the lanes on the ser side
+   * - core_reset_q
+     - core_reset
+     - core_clk
+     - the FEC parity registers and their clock gate, the toggle guard
+   * - core_axi_reset_q
+     - core_axi_reset
+     - core_clk
+     - stops the divider together with core_axi_reset, guards the toggles
+   * - core_ser_reset_q
+     - core_ser_reset
+     - core_clk
+     - flushes the sequencer
+   * - axi_logic_reset
+     - core_axi_reset_q, released with axi_reset
+     - core_clk, on edges where axi_clk does not rise
+     - the AXI slave and registers apart from the flops cleared at once, the toggle guard. The
+       sequencer holds its copy of the register settings while it is asserted.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -577,16 +618,18 @@ takes a transfer while the logic behind it is in reset.
        requests. Through ser_core_reset it also stops the lanes, which send zeros.
      - axi_clk and the AXI slave, whose registers keep their values and answer every access.
    * - axi_rst_n
-     - the divider, so axi_clk stops low, and the counter snapshots at once. The AXI slave and every
-       register are reset on the first two axi_clk edges after the divider restarts.
+     - the counter snapshots at once, and the divider from the third core_clk edge, so axi_clk
+       stops low after at most one more whole pulse. The AXI slave and every register are reset on
+       the first two axi_clk edges after the divider restarts.
      - the data path, which goes on with the register values it last took. The register reset
        values take effect at the first frame start after the divider restarts.
    * - ser_rst_n
      - the ser_clk side of all four lanes, the underrun flags, and through core_ser_reset the lane
        banks and the core side of the lane FIFOs.
-     - the ingress and the sequencer. Frames issued while core_ser_reset is asserted, and up to the
-       next frame start after it, are discarded at the lane banks. Credits restart at 48 with the
-       first frame start after the reset, and the lanes restart together with that frame.
+     - the ingress and the sequencer. Slots issued while core_ser_reset_q is asserted, and up to
+       the next frame start after its release, carry the drop mark, go out without credits and are
+       discarded at the lane banks. Credits restart at 28 with the first frame start after the
+       reset, and the lanes restart together with that frame.
 
 Resets may be applied in any order and may overlap. Each acts as above, and when several overlap,
 each part of the block stays in reset until the last reset that applies to it is released.
@@ -599,11 +642,13 @@ first frame sent carries the BIP-8 of a frame that was issued but discarded duri
 far end should not count BIP-8 errors in the first two frames after the lanes restart.
 
 The ERR_INSERT and SNAPSHOT toggles would raise a false request if one side were reset while the
-other kept its value (the second review's case R3). While core_reset, core_axi_reset or axi_reset
-is asserted, and for 2 core_clk cycles after core_reset and core_axi_reset are both released, the
-core's copy of each toggle follows the toggle and no request is raised. axi_reset stays asserted
-over the first axi_clk edge after the divider restarts, on which the AXI side clears its toggles,
-so that edge falls inside the window.
+other kept its value (the second review's case R3). While core_reset, core_axi_reset_q or
+axi_logic_reset is asserted, and for 2 core_clk cycles after core_reset and core_axi_reset_q are
+both released, the core's copy of each toggle follows the toggle and no request is raised.
+core_reset may act at once there, because it also clears the pending requests. The AXI
+side clears its toggles only under axi_logic_reset, which asserts no earlier than core_axi_reset_q
+and stays asserted over the first axi_clk edges after the divider restarts, so every edge that
+clears a toggle falls inside the window.
 
 Minimum reset length
 --------------------
@@ -615,14 +660,17 @@ zero code then passes the other side's two synchronizer stages (at most two ser_
 ns, or two core_clk periods). Allowing one more period for the edge alignment, the chain takes at
 most about 5.7 ns. The pointer synchronizer stages have no reset. Either reset input holds both
 sides of every lane FIFO in reset for at least its own length, so the stages carry the zero code,
-from any start state, well before either side is released. Everything else is shorter.
+from any start state, well before either side is released. Everything else is shorter. Between
+two assertions an input must stay high for at least 6 ns, so that core_axi_reset_q has followed
+the release, even where a synchronizer takes one edge more, before core_axi_reset can assert
+again.
 
 * The synchronizers assert asynchronously, so the ready and valid flops are cleared at once and only
   the flops' minimum pulse width applies.
 * Every synchronous reset sees at least two clock edges after release, so every pipeline register,
   skid buffer and bank state is cleared even by a short pulse.
-* The divider is held from the first core_clk edge, and the AXI registers are reset on axi_clk edges
-  after the release, so the AXI side needs no length of its own.
+* The divider is held from the third core_clk edge, and the AXI registers are reset on axi_clk
+  edges after the release, so the AXI side needs no length of its own.
 * The error toggles are guarded as described above, for any length.
 
 16 ns is about three times the longest chain, 16 core_clk cycles and 11 ser_clk cycles. The

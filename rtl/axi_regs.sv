@@ -2,13 +2,15 @@
 
 module axi_regs (
   input  logic         axi_clk,
-  // axi_reset clears the handshake flops at once and the rest on the clock
+  // axi_reset clears the handshake flops at once, axi_logic_reset the rest on the clock
   /* verilator lint_off SYNCASYNCNET */
   input  logic         axi_reset,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic         axi_logic_reset,
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         core_axi_reset,
+  input  logic         core_axi_reset_q,
   input  logic         axi_phase,
 
   // Address bits 1:0 are ignored, as the registers are whole words
@@ -184,7 +186,8 @@ module axi_regs (
   end
 
   // Capture address and data
-  always_ff @(posedge axi_clk) begin
+  // The holding flags clear at once too, so that a write that the reset meets is never made.
+  always_ff @(posedge axi_clk or posedge axi_reset) begin
     if (axi_reset) begin
       aw_full <= 1'b0;
       w_full  <= 1'b0;
@@ -216,7 +219,7 @@ module axi_regs (
 
   // Write the registers
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_logic_reset) begin
       fec_en          <= 1'b1;
       scramble_en     <= 1'b1;
       ais_force       <= 1'b0;
@@ -298,7 +301,7 @@ module axi_regs (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_logic_reset) begin
       s_axi_rdata <= '0;
     end else if (ar_accept) begin
       s_axi_rdata <= read_value;
@@ -308,13 +311,19 @@ module axi_regs (
   assign s_axi_rresp = RESP_OKAY;
 
   // Let the core copies follow the toggles around any reset
-  // A toggle reset by axi_reset must not read as a request. axi_reset stays asserted
-  // until after the first axi_clk edges, so it extends the window past the divider restart.
+  // A toggle reset by axi_logic_reset must not read as a request. core_reset may act at
+  // once, since it clears err_request itself, but the AXI terms assert on core edges and no
+  // later than axi_logic_reset, which stays asserted until after the first axi_clk edges
+  // and so extends the window past the divider restart.
   assign reset_any = core_reset || core_axi_reset;
-  assign follow    = reset_any || reset_after[0] || reset_after[1] || axi_reset;
+  assign follow    = core_reset || core_axi_reset_q || reset_after[0] || reset_after[1] || axi_logic_reset;
 
   always_ff @(posedge core_clk) begin
-    reset_after <= {reset_after[0], reset_any};
+    if (core_reset) begin
+      reset_after <= 2'b11;
+    end else begin
+      reset_after <= {reset_after[0], core_axi_reset_q};
+    end
   end
 
   // Turn toggles into core requests

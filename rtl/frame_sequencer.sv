@@ -5,13 +5,13 @@ module frame_sequencer
 (
   input  logic       clk,
   input  logic       core_reset,
-  input  logic       core_ser_reset,
+  input  logic       core_ser_reset_q,
 
   input  logic       head_ready,
   input  logic [1:0] head_row,
   output logic       head_release,
 
-  input  logic [3:0] bank_freed,
+  input  logic [3:0] group_freed,
   input  logic [3:0] urgent,
 
   input  logic       ctrl_fec_en,
@@ -37,8 +37,7 @@ module frame_sequencer
   localparam logic [4:0] LAST_ROUND    = 5'(LOGICAL_LANES - 1);
   localparam logic [4:0] LAST_LANE     = 5'(LOGICAL_LANES - 1);
   localparam logic [7:0] LAST_LLM      = 8'(LLM_COUNT - 1);
-  localparam logic [5:0] CREDIT_START  = 6'(2 * BANK_GROUPS);
-  localparam logic [5:0] CREDIT_RETURN = 6'(BANK_GROUPS);
+  localparam logic [5:0] CREDIT_START  = 6'(CREDIT_ROUNDS);
 
   // Hold the register settings while the AXI side is in reset
   // The AXI registers are reset only once axi_clk runs again after axi_rst_n, so their values
@@ -75,7 +74,7 @@ module frame_sequencer
       freed <= 4'b0000;
       late  <= 1'b0;
     end else begin
-      freed <= bank_freed;
+      freed <= group_freed;
       late  <= |urgent;
     end
   end
@@ -99,7 +98,6 @@ module frame_sequencer
   logic flush;
   logic [5:0] credit;
   logic       credit_none;
-  logic [3:0] freed_mask;
 
   // Decide on the head row and on AIS
   // The head is hidden for the cycle after a release, while the row buffer moves to the
@@ -125,7 +123,7 @@ module frame_sequencer
   logic issue_ais;
   logic issue_drop;
 
-  assign flushing   = core_ser_reset || flush;
+  assign flushing   = core_ser_reset_q || flush;
   assign head_known = !head_release;
   assign head_here  = head_ready && head_known;
   assign forced_now = at_start ? set_ais_force : ais_forced;
@@ -147,7 +145,7 @@ module frame_sequencer
   assign credit_ok  = !round_start || flushing || !credit_none;
   assign issue      = credit_ok && (!row_wait || take_row || skip_row);
   assign issue_ais  = ais_now || skip_row;
-  assign issue_drop = core_ser_reset || (flush && !at_start);
+  assign issue_drop = core_ser_reset_q || (flush && !at_start);
 
   // Advance the position
   always_ff @(posedge clk) begin
@@ -190,7 +188,7 @@ module frame_sequencer
         ais_hold <= 1'b0;
       else if (issue && skip_late)
         ais_hold <= 1'b1;
-      if (core_ser_reset)
+      if (core_ser_reset_q)
         flush <= 1'b1;
       else if (issue && at_start)
         flush <= 1'b0;
@@ -198,28 +196,39 @@ module frame_sequencer
   end
 
   // Count credits in rounds
-  logic freed_all;
-  logic spend;
-  logic credit_hold;
+  // Each lane bank returns a round once it has read that round's group. The lanes read
+  // nearly in step, so a small count per lane keeps every return until all four have one.
+  logic [1:0] freed_count [4];
+  logic [3:0] freed_ready;
+  logic       freed_all;
+  logic       spend;
+  logic       credit_hold;
 
-  assign freed_all   = &(freed_mask | freed);
+  for (genvar i = 0; i < 4; i++) begin : gen_freed
+    assign freed_ready[i] = freed_count[i] != 2'd0 || freed[i];
+  end
+
+  assign freed_all   = &freed_ready;
   assign spend       = issue && round_start;
-  assign credit_hold = core_ser_reset || (flush && !(issue && at_start));
+  assign credit_hold = core_ser_reset_q || (flush && !(issue && at_start));
 
   always_ff @(posedge clk) begin
     if (core_reset || credit_hold) begin
       credit      <= CREDIT_START;
       credit_none <= 1'b0;
-      freed_mask  <= 4'b0000;
+      for (int i = 0; i < 4; i++) begin
+        freed_count[i] <= 2'd0;
+      end
     end else begin
       case ({freed_all, spend})
         2'b01:   credit <= credit - 6'd1;
-        2'b10:   credit <= credit + CREDIT_RETURN;
-        2'b11:   credit <= credit + CREDIT_RETURN - 6'd1;
+        2'b10:   credit <= credit + 6'd1;
         default: credit <= credit;
       endcase
       credit_none <= !freed_all && (spend ? credit == 6'd1 : credit == 6'd0);
-      freed_mask  <= freed_all ? 4'b0000 : freed_mask | freed;
+      for (int i = 0; i < 4; i++) begin
+        freed_count[i] <= freed_count[i] + 2'(freed[i]) - 2'(freed_all);
+      end
     end
   end
 
@@ -329,7 +338,11 @@ module frame_sequencer
   always_ff @(posedge clk) begin
     if (!core_reset) begin
       assert (credit <= CREDIT_START)
-        else $error("frame_sequencer: credit count above two banks");
+        else $error("frame_sequencer: credit count above its start");
+      for (int i = 0; i < 4; i++) begin
+        assert (!(freed_count[i] == 2'd3 && freed[i] && !freed_all))
+          else $error("frame_sequencer: lane %0d returns more than three rounds ahead", i);
+      end
       assert (credit_none == (credit == 6'd0))
         else $error("frame_sequencer: credit flag out of step");
     end

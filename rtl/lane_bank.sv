@@ -16,7 +16,7 @@ module lane_bank #(
   output logic         fifo_write,
   output logic [39:0]  fifo_data,
   input  logic         fifo_full,
-  output logic         bank_freed,
+  output logic         group_freed,
   output logic         urgent
 );
 
@@ -29,10 +29,9 @@ module lane_bank #(
   localparam int WORD_BYTES = WORD_BITS / 8;
   localparam int GEAR_BITS = WORD_BITS + otu4_pkg::LANE_WORD_BITS - 8;
   localparam int GEAR_SHIFT = otu4_pkg::LANE_WORD_BITS;
-  localparam logic [9:0] FULL_WEIGHT = 10'(9 * otu4_pkg::BANK_WORDS);
-  localparam logic [9:0] READ_STEP = 10'd9;
-  localparam logic [9:0] EMPTY_ALLOWANCE = 10'(20 * otu4_pkg::BANK_GROUPS + 24);
-  localparam logic [9:0] GROUP_STEP = 10'd20;
+  localparam int RING_WORDS = 2 * otu4_pkg::BANK_WORDS;
+  localparam logic [6:0] START_WORDS = 7'(otu4_pkg::READ_START_WORDS);
+  localparam logic [6:0] URGENT_WORDS = 7'(otu4_pkg::URGENT_WORDS);
 
   logic reset;
 
@@ -118,11 +117,9 @@ module lane_bank #(
   logic [4:0]           word_select;
   logic                 pack_busy;
   logic                 group_odd;
-  logic                 group_last;
   logic [WORD_BITS-1:0] pack_word;
 
   assign pack_busy = |word_select;
-  assign group_last = word_select[1] || word_select[4];
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
@@ -145,21 +142,20 @@ module lane_bank #(
     if (word_select[4]) pack_word |= pack[639:384];
   end
 
-  // Write the words into the write bank
+  // Write the words into the banks in turn
+  // The two banks form one ring of 120 words. The writer moves to the other bank after
+  // address 59, and the sequencer's credits keep it from passing the reader.
   logic                 write_bank;
   logic [5:0]           write_address;
-  logic [9:0]           write_allowance;
   logic                 write_enable_q;
   logic                 write_bank_q;
   logic [5:0]           write_address_q;
   logic [WORD_BITS-1:0] write_data_q;
-  logic [1:0]           bank_full;
 
   always_ff @(posedge core_clk) begin
     if (reset) begin
       write_bank <= 1'b0;
       write_address <= 6'd0;
-      write_allowance <= EMPTY_ALLOWANCE;
       write_enable_q <= 1'b0;
     end else begin
       write_enable_q <= pack_busy;
@@ -167,12 +163,8 @@ module lane_bank #(
         if (write_address == 6'(LAST_ADDRESS)) begin
           write_bank <= !write_bank;
           write_address <= 6'd0;
-          write_allowance <= EMPTY_ALLOWANCE;
         end else begin
           write_address <= write_address + 6'd1;
-          if (group_last) begin
-            write_allowance <= write_allowance - GROUP_STEP;
-          end
         end
       end
     end
@@ -185,11 +177,13 @@ module lane_bank #(
     write_data_q <= pack_word;
   end
 
-  // Read the full bank, gearbox 256 to 40
+  // Read word by word behind the writer, gearbox 256 to 40
   logic                 reading;
   logic                 read_bank;
   logic [5:0]           read_address;
-  logic [9:0]           read_weight;
+  logic [2:0]           read_phase;
+  logic [6:0]           level;
+  logic                 level_zero;
   logic                 read_issue;
   logic                 read_pending;
   logic                 read_pending_bank;
@@ -200,25 +194,34 @@ module lane_bank #(
   logic [5:0]           gear_bytes;
   logic                 gear_ready;
 
-  assign read_issue = reading && !word_valid && !read_pending;
+  logic                 write_here;
 
-  // Mark banks full after their last write and free after their last read
+  // Give the port to the writer when both want the same bank
+  // Each bank is a single-port SRAM. The pack register writes a group as two or three words
+  // in a row and cannot wait, so the reader waits for the write to end.
+  assign write_here = write_enable_q && write_bank_q == read_bank;
+  assign read_issue = reading && !level_zero && !word_valid && !read_pending && !write_here;
+
+  // Count the words written and not yet read
+  // A word counts from the edge that writes it, so the earliest read of it comes one
+  // edge later and never meets the write.
   always_ff @(posedge core_clk) begin
     if (reset) begin
-      bank_full <= 2'b00;
+      level <= 7'd0;
+      level_zero <= 1'b1;
     end else begin
-      if (write_enable_q && write_address_q == 6'(LAST_ADDRESS)) begin
-        bank_full[write_bank_q] <= 1'b1;
-      end
-      if (read_issue && read_address == 6'(LAST_ADDRESS)) begin
-        bank_full[read_bank] <= 1'b0;
-      end
+      case ({write_enable_q, read_issue})
+        2'b10:   level <= level + 7'd1;
+        2'b01:   level <= level - 7'd1;
+        default: level <= level;
+      endcase
+      level_zero <= write_enable_q ? 1'b0 : read_issue ? level == 7'd1 : level == 7'd0;
     end
   end
 
   // Note when the line starts to drain the FIFO
-  // Before the lanes start, the reader reads a burst of words to fill the FIFO. Those reads
-  // do not count against read_weight, else urgent would rise early in the first bank.
+  // Before the lanes start, the reader reads a burst of words to fill the FIFO, so urgent
+  // waits for the line.
   logic fifo_was_full;
   logic line_running;
 
@@ -236,50 +239,29 @@ module lane_bank #(
     end
   end
 
-  // Start the first time only with both banks full
-  // A line started on one full bank leaves a mapper at the average ODU4 rate no slack for a row wait,
-  // so urgent would rise at start-up.
-  logic reader_started;
-
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      reader_started <= 1'b0;
-    end else if (reading) begin
-      reader_started <= 1'b1;
-    end
-  end
-
-  // Move straight on to the other bank when it is already full, so urgent sees no gap
+  // Start once the writer is READ_START_WORDS ahead, then follow it
+  // Each group's words are free once the reader has read the group's last word: words 0
+  // and 1 of every five hold an even group, words 2 to 4 an odd group and the even
+  // group's carry. group_freed returns one round of credit for each.
   always_ff @(posedge core_clk) begin
     if (reset) begin
       reading <= 1'b0;
       read_bank <= 1'b0;
       read_address <= 6'd0;
-      read_weight <= 10'd0;
-      bank_freed <= 1'b0;
+      read_phase <= 3'd0;
+      group_freed <= 1'b0;
     end else begin
-      bank_freed <= read_issue && read_address == 6'(LAST_ADDRESS);
+      group_freed <= read_issue && (read_phase == 3'd1 || read_phase == 3'd4);
       if (!reading) begin
-        if (bank_full[read_bank] && (reader_started || bank_full[!read_bank])) begin
-          reading <= 1'b1;
-          read_address <= 6'd0;
-          read_weight <= FULL_WEIGHT;
-        end
-      end else if (read_issue) begin
+        reading <= level >= START_WORDS;
+      end
+      if (read_issue) begin
+        read_phase <= read_phase == 3'd4 ? 3'd0 : read_phase + 3'd1;
         if (read_address == 6'(LAST_ADDRESS)) begin
           read_bank <= !read_bank;
           read_address <= 6'd0;
-          if (bank_full[!read_bank]) begin
-            read_weight <= FULL_WEIGHT;
-          end else begin
-            reading <= 1'b0;
-            read_weight <= 10'd0;
-          end
         end else begin
           read_address <= read_address + 6'd1;
-          if (line_running) begin
-            read_weight <= read_weight - READ_STEP;
-          end
         end
       end
     end
@@ -381,22 +363,26 @@ module lane_bank #(
     end
   end
 
-  // Flag a writer that will not finish before the reader runs dry
+  // Flag a ring that the line will empty before slots issued now can reach it
   always_ff @(posedge core_clk) begin
     if (reset) begin
       urgent <= 1'b0;
     end else begin
-      urgent <= line_running && !bank_full[write_bank] && read_weight <= write_allowance;
+      urgent <= line_running && level <= URGENT_WORDS;
     end
   end
 
-  // Check the pack and bank hand-over rules
+  // Check the pack and ring hand-over rules
   always_ff @(posedge core_clk) begin
     if (!reset) begin
       assert (!(copy_pending && pack_busy))
         else $error("lane_bank %0d: group completed while the pack register still holds words", LANE);
-      assert (!(pack_busy && bank_full[write_bank]))
-        else $error("lane_bank %0d: write into a bank that is not yet read", LANE);
+      assert (!(write_enable_q && level == 7'(RING_WORDS)))
+        else $error("lane_bank %0d: write into a word that is not yet read", LANE);
+      assert (!(read_issue && level == 7'd0))
+        else $error("lane_bank %0d: read of a word that is not yet written", LANE);
+      assert (level_zero == (level == 7'd0))
+        else $error("lane_bank %0d: level flag out of step", LANE);
     end
   end
 

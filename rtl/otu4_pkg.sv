@@ -15,6 +15,11 @@ package otu4_pkg;
   localparam int BANK_WORDS = 60;
   localparam int LANE_WORD_BITS = 40;
 
+  // Ring hand-over between the sequencer and the lane banks
+  localparam int CREDIT_ROUNDS = 28;
+  localparam int READ_START_WORDS = 60;
+  localparam int URGENT_WORDS = 6;
+
   // Slot tag carried with every block down the core pipeline
   typedef struct packed {
     logic [1:0] row;

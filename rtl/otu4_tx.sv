@@ -60,6 +60,10 @@ module otu4_tx
   logic ser_reset;
   logic core_axi_reset;
   logic core_ser_reset;
+  logic core_reset_q;
+  logic core_axi_reset_q;
+  logic core_ser_reset_q;
+  logic axi_logic_reset;
   logic ser_core_reset;
 
   // Ingress to row buffer
@@ -78,7 +82,7 @@ module otu4_tx
   logic         head_release;
   logic         slot_valid;
   slot_tag_t    slot_tag;
-  logic [3:0]   bank_freed;
+  logic [3:0]   group_freed;
   logic [3:0]   urgent;
   logic         frame_sent;
   logic         ais_frame;
@@ -150,11 +154,15 @@ module otu4_tx
     .ser_clk_root   (ser_clk_root),
     .axi_phase      (axi_phase),
     .core_reset     (core_reset),
-    .axi_reset      (axi_reset),
-    .ser_reset      (ser_reset),
-    .core_axi_reset (core_axi_reset),
-    .core_ser_reset (core_ser_reset),
-    .ser_core_reset (ser_core_reset)
+    .axi_reset        (axi_reset),
+    .axi_logic_reset  (axi_logic_reset),
+    .ser_reset        (ser_reset),
+    .core_axi_reset   (core_axi_reset),
+    .core_ser_reset   (core_ser_reset),
+    .core_reset_q     (core_reset_q),
+    .core_axi_reset_q (core_axi_reset_q),
+    .core_ser_reset_q (core_ser_reset_q),
+    .ser_core_reset   (ser_core_reset)
   );
 
   odu_ingress u_odu_ingress (
@@ -196,18 +204,18 @@ module otu4_tx
   frame_sequencer u_frame_sequencer (
     .clk              (core_clk_root),
     .core_reset       (core_reset),
-    .core_ser_reset   (core_ser_reset),
+    .core_ser_reset_q (core_ser_reset_q),
     .head_ready       (head_ready),
     .head_row         (head_row),
     .head_release     (head_release),
-    .bank_freed       (bank_freed),
+    .group_freed      (group_freed),
     .urgent           (urgent),
     .ctrl_fec_en      (fec_en),
     .ctrl_scramble_en (scramble_en),
     .ctrl_ais_force   (ais_force),
     .ctrl_lane_en     (lane_en),
     .ctrl_lane_map    (lane_map),
-    .settings_valid   (!axi_reset),
+    .settings_valid   (!axi_logic_reset),
     .err_request      (err_request),
     .err_taken        (err_taken),
     .slot_valid       (slot_valid),
@@ -231,9 +239,10 @@ module otu4_tx
     .out_data   (overhead_data)
   );
 
+  // The parity registers clear behind a clock gate, so the encoder takes the reset on an edge
   fec_encoder u_fec_encoder (
     .clk       (core_clk_root),
-    .reset     (core_reset),
+    .reset     (core_reset_q),
     .scan_en   (scan_en),
     .in_valid  (overhead_valid),
     .in_tag    (overhead_tag),
@@ -291,7 +300,7 @@ module otu4_tx
     .fifo_write     (fifo_write[0]),
     .fifo_data      (fifo_write_data[0]),
     .fifo_full      (fifo_full[0]),
-    .bank_freed     (bank_freed[0]),
+    .group_freed    (group_freed[0]),
     .urgent         (urgent[0])
   );
 
@@ -311,7 +320,7 @@ module otu4_tx
     .fifo_write     (fifo_write[1]),
     .fifo_data      (fifo_write_data[1]),
     .fifo_full      (fifo_full[1]),
-    .bank_freed     (bank_freed[1]),
+    .group_freed    (group_freed[1]),
     .urgent         (urgent[1])
   );
 
@@ -331,7 +340,7 @@ module otu4_tx
     .fifo_write     (fifo_write[2]),
     .fifo_data      (fifo_write_data[2]),
     .fifo_full      (fifo_full[2]),
-    .bank_freed     (bank_freed[2]),
+    .group_freed    (group_freed[2]),
     .urgent         (urgent[2])
   );
 
@@ -351,7 +360,7 @@ module otu4_tx
     .fifo_write     (fifo_write[3]),
     .fifo_data      (fifo_write_data[3]),
     .fifo_full      (fifo_full[3]),
-    .bank_freed     (bank_freed[3]),
+    .group_freed    (group_freed[3]),
     .urgent         (urgent[3])
   );
 
@@ -511,9 +520,11 @@ module otu4_tx
   axi_regs u_axi_regs (
     .axi_clk        (axi_clk_root),
     .axi_reset      (axi_reset),
+    .axi_logic_reset (axi_logic_reset),
     .core_clk       (core_clk_root),
     .core_reset     (core_reset),
     .core_axi_reset (core_axi_reset),
+    .core_axi_reset_q (core_axi_reset_q),
     .axi_phase      (axi_phase),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),
