@@ -6,6 +6,9 @@
 `define WATCH_FOLLOW   dut.u_axi_regs.follow
 `define WATCH_GATE     dut.u_fec_encoder.u_parity_gate.enable
 
+// follow may take core_reset at once: the flops that it reaches are all cleared by core_reset
+`define FOLLOW_BIT     1
+
 // Divider flops that must take their normal next state on that edge
 `define DIVIDER_PHASE  dut.u_clock_reset.axi_phase_q
 `define DIVIDER_CLOCK  dut.u_clock_reset.axi_div_q
@@ -26,6 +29,7 @@ module reset_assert_tb;
   localparam int KIND_SER = 0;
   localparam int KIND_AXI = 1;
   localparam int KIND_CORE = 2;
+  localparam int FOLLOW_INDEX = `FOLLOW_BIT;
   localparam int PRINT_LIMIT = 40;
 
   // Clocks, resets and test inputs
@@ -255,7 +259,7 @@ module reset_assert_tb;
     where = $sformatf("trial %0d: %s low %0.3f ns after a core_clk edge%s", number, kind_name(kind), offset, note);
     bad = 0;
     for (int i = 3; i >= 0; i--)
-      if (changed[i]) begin
+      if (changed[i] && !(kind == KIND_CORE && i == FOLLOW_INDEX)) begin
         fail($sformatf("%s: %s changed from %b to %b before the next core_clk edge", where, signal_name(i), held[i],
                        changed_to[i]));
         bad = 1;

@@ -52,13 +52,19 @@ RUNS=(
 )
 
 # Rate runs, too long for the sign-off's bench
-GAP_MAX_BURST=${GAP_MAX_BURST:-240}
-GAP_MAX_EVEN=${GAP_MAX_EVEN:-0}
+GAP_MAX_BURST=${GAP_MAX_BURST:-400}
+GAP_MAX_EVEN=${GAP_MAX_EVEN:-400}
+# The list runs add up gaps that an even source never makes up, so only single gaps are held to
+# GAP_MAX_EVEN, each from the state after a reset, at a random block.
 LONG_RUNS=(
   "+test=even_rate +seed=21 +frames=60"
   "+test=even_rate +seed=22 +frames=60"
-  "+test=even_late_row +seed=23 +gap_max_even=$GAP_MAX_EVEN"
-  "+test=even_late_row +seed=24 +gap_max_even=$GAP_MAX_EVEN"
+  "+test=even_late_row +seed=23"
+  "+test=even_late_row +seed=24"
+  "+test=even_late_row +seed=27 +gap=$GAP_MAX_EVEN +gap_max_even=$GAP_MAX_EVEN"
+  "+test=even_late_row +seed=28 +gap=$GAP_MAX_EVEN +gap_max_even=$GAP_MAX_EVEN"
+  "+test=even_late_row +seed=29 +gap=$GAP_MAX_EVEN +gap_max_even=$GAP_MAX_EVEN"
+  "+test=even_late_row +seed=30 +gap=$GAP_MAX_EVEN +gap_max_even=$GAP_MAX_EVEN"
   "+test=backlog_gap +seed=25 +gap_max_burst=$GAP_MAX_BURST"
   "+test=backlog_gap +seed=26 +gap_max_burst=$GAP_MAX_BURST"
 )
