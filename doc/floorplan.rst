@@ -83,9 +83,10 @@ tap, fill, clock tree and hold buffers. Hold repair is counted separately, becau
 several buffers at each SRAM input and on short scan paths. ``scripts/cell_count.py``, which
 ``make place`` runs, counts 50,305 cells as placed at the frozen outline (run R07), and the
 final layout of that run holds 13,014 hold buffers and 891 clock tree cells besides. Release 1.2
-counts 50,397 cells as placed and holds 2,406 hold cells in its final layout (run R09). Its left
-and bottom edge pins are placed from release 1.1's pin table, ``release/pins_release_1_1.csv``,
-because pin placement follows the netlist.
+counts 50,397 cells as placed and holds 2,406 hold cells in its final layout (run R09). Every
+layout from release 1.2 on, release 2.0's included, places its left and bottom edge pins from
+release 1.1's pin table, ``release/pins_release_1_1.csv``, because pin placement would otherwise
+follow the netlist.
 
 Regions
 =======
@@ -273,14 +274,18 @@ Spare cells
 ===========
 
 The chip takes its base layers from this block's release. Once those masks are made, a defect can
-be fixed only in metal, and release 1.3 has nothing to fix it with, because every placed cell
-serves the function and the fill holds no logic. Release 1.4 adds spare cells to release 1.3's
-signed-off layout, so that a later change of a few gates and a register can be made by rewiring
-alone. The stage ``flow/spare_1_4.tcl`` starts from release 1.3's final database and puts the
-spares into fill only. No placed cell moves, no signal net of the function is routed again and no
-hold cell is added, and the fill is put back around each cluster. The integration document says
-how a metal-only fix uses the spares. The counts in this section are from the stage's summary in
-run R11.
+be fixed only in metal, and a layout has nothing to fix it with, because every placed cell serves
+the function and the fill holds no logic. The spare stage therefore adds spare cells to the
+layout's final database, so that a later change of a few gates and a register can be made by
+rewiring alone. The stage ``flow/spare_1_4.tcl`` starts from ``build/pnr``'s final database and
+puts the spares into fill only. No placed cell moves, no signal net of the function is routed
+again and no hold cell is added, and the fill is put back around each cluster. The integration
+document says how a metal-only fix uses the spares.
+
+The stage was first run for release 1.4, on release 1.3's layout, and release 2.0 runs it on its
+own layout. The counts in this section are from the stage's summary in run R11 (release 1.4).
+Release 2.0's counts depend on its own layout and are in its stage's summary
+(``build/release_2_0/pnr/5_eco_summary.txt``).
 
 Tiles
 -----
@@ -296,7 +301,7 @@ A tile can take a cluster only where it has fill outside every macro with its ha
 placement blockage, which includes the soft blockages of the SRAM pin channels and the notch. The
 fill must also lie clear of every signal wire on M1 and M2, with 0.054 um to spare, because a spare
 cell there would short that wire or leave its pins no way in, and the function's wires must stay
-as they are. ``scripts/route_blockage.py`` lists those wires from release 1.3's final DEF, and
+as they are. ``scripts/route_blockage.py`` lists those wires from the layout's final DEF, and
 265,083 fill sites under them are left out. 78 tiles have free fill. 17 of them have too few free
 sites for a cluster, so 61 tiles get one.
 
@@ -453,45 +458,34 @@ sink and its TT slew into ``spare_leaves.csv``.
 
 The spares are routed with every other net held, so the router moves no wire of the function to
 make way. A leaf keeps its wire and gains a stub to the flop. The own check
-``scripts/spare_routes.py`` compares every net's wires with release 1.3's DEF and fails on any
-net of the function that changed.
+``scripts/spare_routes.py`` compares every net's wires with the layout's final DEF
+(``build/pnr/final.def``) and fails on any net of the function that changed.
 
 After routing, the stage times both modes at SS, TT and FF and stops on any end below its target.
-No scene may fall below the lower of release 1.3's worst slack and the flow's target. A miss is fixed by choosing
-another leaf, never by a hold cell.
+No scene may fall below the lower of the layout's own worst slack and the flow's target. A miss
+is fixed by choosing another leaf, never by a hold cell.
 
-Sign-off of release 1.4
------------------------
+Sign-off of the spare stage
+---------------------------
 
-The sign-off configuration ``signoff/otu4_tx_1_4.toml`` keeps the ports, pins, pin order,
-outline, placement and clock tree of release 1.3's final DEF, with one exception, ``spare_t*_flop``,
-because each spare flop is a new sink of a clock leaf. Its goals are derived from release 1.3's
-sign-off (run R10).
+Release 2.0's sign-off configuration, ``signoff/otu4_tx.toml``, keeps the ports, pins, pin order,
+outline, placement and clock tree of the layout's final DEF, with one exception,
+``spare_t*_flop``, because each spare flop is a new sink of a clock leaf.
 
-.. list-table:: Goals of release 1.4
+.. list-table:: Goals of the spare stage in release 2.0
    :header-rows: 1
    :widths: 30 25 45
 
    * - figure
      - goal
-     - derivation
-   * - cell area
-     - at most 9,637.3 um2
-     - release 1.3's 9,448.3 um2 plus 2%
-   * - power
-     - at most 106.128 mW
-     - release 1.3's 105.600 mW plus 0.5%, for the spare flops' clock pins
-   * - hold slack
-     - at least +10 ps
-     - release 1.3's bar
-   * - setup slack
-     - at least +100 ps
-     - release 1.3's bar
+     - reason
    * - cells moved, cells removed
      - 0
      - spares go into fill only
+   * - hold slack
+     - at least +10 ps
+     - the flow's hold margin, with the spare flops on their leaves
 
-Release 1.5, the first metal revision, used 41 of the spares: the clusters of tiles t02_04, t03_01
-to t03_04, t04_02 and t04_03 around overhead insertion and of t05_00 and t05_01 beside the AXI
-read data. Its spare table marks them as used with their connections, and a later fix counts only
-on the free ones (see the integration guide).
+Release 1.4's configuration, ``signoff/otu4_tx_1_4.toml``, held the same kinds against release
+1.3's final DEF and added goals on cell area, power and setup slack that were derived from release
+1.3's sign-off (see the releases document). In release 2.0 every spare is free.

@@ -14,59 +14,18 @@ black-box view document.
 Hand-off views
 ==============
 
-The current release is 1.6, whose release run is R13, and release 1.4 (run R11) is the hand-off
-of the chip's base layers. Release 1.6 is the block's metal revision and supersedes release 1.5
-(run R12), whose masks are not to be made. ``make release-1.6`` writes every view of release 1.6
-into ``build/release_1_6/handoff/``, ``make release-1.5`` release 1.5's into
-``build/release_1_5/handoff/``, ``make release-1.4`` release 1.4's into
-``build/release_1_4/handoff/``, ``make release-1.3`` release 1.3's into
-``build/release_1_3/handoff/``, ``make release-1.2`` release 1.2's into
-``build/release_1_2/handoff/``, ``make eco1`` release 1.1's into ``build/eco1/handoff/``, and ``make
-handoff`` release 1.0's into ``build/handoff/``. Each view is produced from its release's final
-database, so the views describe the same layout as the sign-off. The seven releases have the
-same ports, pins, outline and PHY views. Releases 1.1 to 1.4 have the same function; release 1.0
-differs from them only in the parity of codeword 5 of row 0, and releases 1.5 and 1.6 only in the
-FAS error's bytes and the ID (see the interface document and Release 1.6, the current metal
-revision). Release 1.1 computes that parity with OA2 in FAS byte 5, as ITU-T G.709, Annex C,
-"Adaptation of OTU3 and OTU4 over multichannel parallel interfaces", has the sink align the lanes
-before error correction and restore OA2 in byte 5 when it maps them back into the OTU4 frame
-(design specification, FEC).
-The annex was read as reprinted in the ITU publication "5G Basics: Core Network Aspects" (2017),
-not in the current edition of the Recommendation.
+The current release is release 2.0, and its release run is R14. ``make release`` (also ``make
+release-2.0`` and ``make handoff``) synthesizes ``rtl/`` in ``build/syn/``, lays it out in
+``build/pnr/``, adds the spare cells to the final layout in ``build/release_2_0/pnr/`` and writes
+every view of the table below into ``build/release_2_0/handoff/``. Each view is produced from the
+release's final database, so the views describe the same layout as the sign-off.
 
-Release 1.4 is release 1.3's layout with 1,150 spare cells in its fill (see Base layers and spare
-cells). Its placement of the function's cells, its clock trees and the function's wires are
-release 1.3's, and its timing differs from release 1.3's by a few tenths of a picosecond, with the
-insertion of core_clk at SS 0.1 ps later. Its views add the spare cells to the netlist, GDS,
-abstract and SPEF, and the spare table ``otu4_tx_spare_cells.csv``. Take release 1.4's views
-together, for the base layers and for timing, and the scan chain order from
-``build/release_1_4/handoff/otu4_tx_scan_chains.csv`` (release 1.3's; the spare flops are on no
-chain).
-
-Release 1.3 is release 1.2's layout, unchanged, with shift constraints that also time the capture
-cycle and ``scan_en`` (see Scan). Its netlist, abstract, GDS, SPEF, timing views and functional
-constraints equal release 1.2's; its shift constraints are new, so time the chip's test mode with
-release 1.3's. Release 1.2 is a new placement, clock tree and routing of release 1.1's netlist with
-far less hold repair, so every clocked port arc and the clock insertion moved against release 1.1.
-If you timed the chip with release 1.1's views, time it again with release 1.3's. The insertion of
-core_clk at SS is 13.4 ps later than in release 1.1, axi_clk 2.7 ps later and ser_clk 0.4 ps
-earlier (see the table below). Release 1.2 ordered the scan chains anew, and the tester's chain
-order is ``build/release_1_3/handoff/otu4_tx_scan_chains.csv`` (the same as release 1.2's), which
-the own scan check traces in the hand-off netlist. ``make signoff`` then reads the views back:
-
-* ``make handoff-check`` holds the abstract to the GDS (size, L outline, and every pin's layer,
-  position and label), loads the SS, TT and FF timing views, holds the SS view's port timing
-  (input setup and hold, clock to output) to the routed block's own timing within 5% of the delays
-  that each figure is built from, and links the netlist against the kit's cells and the SRAM views.
-* The hand-off constraints check times the hand-off netlist with the hand-off constraints and
-  parasitics in a fresh timer session, and holds every clock's worst setup and hold slack in each
-  mode to the final layout's own session within 1 ps.
-
-The timing views carry no on-chip variation on their delays, while their setup and hold checks
-include it, so apply your own derates at the chip level. In a plain OpenSTA session with the
-kit's Liberty and the hand-off netlist, the hold check at the scan input of
-``u_lane_bank3.gen_slice[4].slice_bits[107]`` reported no path, while the sign-off times it. The
-cause was not found, so make sure that your timer reports the scan inputs' hold checks.
+Release 2.0 is a new layout with its own placement, clock trees and wires, so every mask of the
+block is new. Take its base layers and its metal together, both from release 2.0's GDS. Time the
+chip with release 2.0's views, and time it again if it was timed with an earlier release's,
+because every clocked port arc and clock insertion delay belongs to this layout. Take the scan
+chain order and the spare cells from release 2.0's own tables as well. The ports, pins, pin order, outline and
+PHY views are the same as in the earlier releases.
 
 .. list-table:: Views in the hand-off folder
    :header-rows: 1
@@ -77,15 +36,16 @@ cause was not found, so make sure that your timer reports the scan inputs' hold 
      - what it is good for
    * - ``otu4_tx.gds``
      - The final DEF merged with the kit's cell layouts by KLayout (``flow/gds_merge.py``), also
-       kept as ``build/pnr/final.gds``.
-     - The chip's GDS. The two SRAM cells are empty, because the kit has no layout for them.
+       kept as ``build/release_2_0/pnr/final.gds``.
+     - The chip's GDS, every mask of the block. The two SRAM cells are empty, because the kit has
+       no layout for them.
    * - ``otu4_tx.lef``
      - Abstract of the final database. Every layer, Pad included, is obstructed over the L, and
        the obstructions are cut back to the L so that the notch stays free.
      - Chip floorplan and routing. The chip reaches the block only at its pins.
    * - ``otu4_tx.v``
      - Netlist of the final database without fill and tap cells, scan chains stitched, clock
-       tree and hold buffers included.
+       tree, hold cells and spare cells included.
      - Chip-level timing with the SPEF, gate-level simulation, chip LVS.
    * - ``otu4_tx.spef``
      - The router's extraction of the final database with the kit's rules, one file for all
@@ -105,106 +65,38 @@ cause was not found, so make sure that your timer reports the scan inputs' hold 
      - The same constraints without ``set_driving_cell``.
      - Input to the timing views, whose input slews must not come from the slow corner's library.
    * - ``phy_tx_lanes.lef``, ``.lib``, ``.sv``
-     - Generated from the final DEF by ``scripts/phy_views.py``. Copies are kept in ``views/``.
+     - Generated from the final DEF by ``scripts/phy_views.py``. The sign-off fails unless they
+       equal the copies kept in ``views/``.
      - The PHY's black-box view: outline, lane pins, setup and hold arcs and a checking model.
+   * - ``otu4_tx_scan_chains.csv``
+     - The chain order that the clock tree stage writes, one chain member a line.
+     - The tester's chain order (see Scan).
+   * - ``otu4_tx_spare_cells.csv``
+     - Written by the spare stage, one spare cell a line.
+     - A metal-only fix (see Base layers and spare cells).
 
-The lane pin timing document gives each lane's pin spread and PHY margins at SS and FF, for the
-PHY owner. ``make own-checks`` writes it from the final layout.
+``make signoff`` reads the views back once the sign-off has run:
 
-Figures of the delivered layout
-===============================
+* ``make handoff-check`` holds the abstract to the GDS (size, L outline, and every pin's layer,
+  position and label), loads the SS, TT and FF timing views, holds the SS view's port timing
+  (input setup and hold, clock to output) to the routed block's own timing within 5% of the delays
+  that each figure is built from, and links the netlist against the kit's cells and the SRAM views.
+* The hand-off constraints check, one of the own checks, times the hand-off netlist with the
+  hand-off constraints and parasitics in a fresh timer session, and holds every clock's worst
+  setup and hold slack in each mode to the final layout's own session within 1 ps.
 
-Every figure that this guide gives from a layout is in this table, with the run it comes from.
-Timing is at SS (0.63 V, 100 C) with 5% OCV, hold at FF as well, on the parasitics that the
-sign-off extracts. The figures that involve the SRAMs are estimates, as described under `What
-rests on the typical-only SRAM views`_. Release 1.3 has release 1.2's layout, and its sign-off
-(run R10) and own checks gave the same figures as run R09's for every row of the table.
+The timing views carry no on-chip variation on their delays, while their setup and hold checks
+include it, so apply your own derates at the chip level.
 
-.. list-table:: Figures
-   :header-rows: 1
-   :widths: 46 34 10 10
+Figures of the layout
+=====================
 
-   * - figure
-     - value
-     - limit
-     - run
-   * - core_clk insertion delay, pin to latest sink (SS, late; FF)
-     - 326.2 ps; 212.0 ps
-     - 350 ps
-     - R09
-   * - axi_clk insertion delay, core_clk pin to latest sink (SS, late; FF)
-     - 311.6 ps; 184.8 ps
-     - 420 ps
-     - R09
-   * - ser_clk insertion delay, pin to latest sink (SS, late; FF)
-     - 211.9 ps; 138.6 ps
-     - 350 ps
-     - R09
-   * - scan_clk mean arrival at the registers in shift (SS; FF)
-     - 343.0 ps (SS)
-     -
-     - R09
-   * - skew of core_clk, axi_clk, ser_clk (SS)
-     - 42.8, 12.3, 21.0 ps
-     - 80 ps
-     - R09
-   * - axi_clk leaves against core_clk leaves, mean (SS)
-     - 6.9 ps later
-     - 40 ps
-     - R09
-   * - fwd_clk rising edge at its pin after the ser_clk edge at the pin, midway between early and late
-     - 347.0 to 350.0 ps (SS), 199.5 to 202.1 ps (FF)
-     -
-     - R09
-   * - per-lane spread of 40 data bits and fwd_clk, worst lane (SS; FF)
-     - 28.5 ps; 14.3 ps
-     - 60 ps
-     - R09
-   * - lane-to-lane fwd_clk spread (SS; FF)
-     - 2.9 ps; 2.6 ps
-     - 200 ps
-     - R09
-   * - PHY setup and hold margin at the pins, worst lane (SS)
-     - 339.9 and 400.0 ps
-     - 0 ps
-     - R09
-   * - setup slack, func and shift (SS)
-     - +149.2 ps, +795.7 ps
-     - 0 ps
-     - R09
-   * - hold slack, worst mode and corner (FF, both modes)
-     - +12.7 ps (+12.3 ps in shift at TT)
-     - 0 ps
-     - R09
-   * - power at the typical corner, sustained workload
-     - 105.6 mW, of which the SRAMs are 80.4 mW: 28.4 mW from their typical views and the specification's assumed 52 mW
-     -
-     - R09
-   * - static IR drop, worst rail (VSS)
-     - 0.72% (5.04 mV)
-     - 3%
-     - R09
-   * - supply pin shapes per net
-     - 22 on M8, 22 on M9
-     -
-     - R09
-   * - scan chains
-     - 8 chains of 1,972 to 1,973 flops, 3 lockup latches
-     -
-     - R09
-   * - cells as placed (scan flops included, taps excluded)
-     - 50,397
-     -
-     - R09
-   * - standard-cell area, utilization over the L (routed)
-     - 9,448 um2, 58.4%
-     -
-     - R09
-
-The insertion delays and skews come from ``scripts/clock_report.tcl``, the lane figures from
-``scripts/lane_table.tcl``, the slacks, scan_clk arrival, power and IR drop from the sign-off, the
-cell count from ``scripts/cell_count.py``, and the scan figures from
-``build/release_1_2/pnr/scan_chains.csv``.
+The README's table of targets and results gives release 2.0's measured figures, from run R14.
+Timing there is at SS (0.63 V, 100 C) with 5% OCV, and hold at FF as well, on the parasitics that
+the sign-off extracts. The figures that involve the SRAMs are estimates, as described under `What
+rests on the typical-only SRAM views`_. The lane pin timing document gives each lane's pin spread
+and PHY margins at SS and FF for the PHY owner, and ``make own-checks`` writes it from the final
+layout.
 
 Placing the block
 =================
@@ -254,10 +146,10 @@ the PHY view.
 Power
 =====
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are the straps on
-its top two layers, M8 (horizontal) and M9 (vertical). They are 1.6 um wide at a pitch of
-10.8 um for each net, with VDD and VSS alternating. The straps cover the L and stop short of its edges and
-of the notch. Inside, M7, M6 and M5 straps carry the current down to the M1 and M2 rails of the
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its supply pins are the straps on its
+top two layers, M8 (horizontal) and M9 (vertical). They are 1.6 um wide at a pitch of 10.8 um for
+each net, with VDD and VSS alternating. The straps cover the L and stop short of its edges and of
+the notch. Inside, M7, M6 and M5 straps carry the current down to the M1 and M2 rails of the
 standard-cell rows, and M5 straps over each SRAM drop onto its M4 supply pins.
 
 Static IR drop is held to 3% of the supply on each rail, measured from the block's pins with
@@ -266,11 +158,11 @@ budget, so the chip must keep the drop from its bumps to the block's pins within
 and it must feed every M9 strap. Where your grid drops onto the block from the Pad layer, note
 that the abstract obstructs Pad over the whole L.
 
-The power and IR figures are in the figures table. They use the sustained workload's activity on
-the final netlist. The SRAMs' power is not computed from their views. It is the specification's
-assumption of 6 mW for each 256x128 macro and 5 mW for each 64x256 macro, 52 mW for the ten,
-which the sign-off adds to the logic's power. Both the power and the IR drop are therefore
-estimates.
+The power and IR figures of release 2.0 are in the README's table of results (run R14). They use
+the sustained workload's activity on the final netlist. The SRAMs' power is not computed from their
+views. It is the specification's assumption of 6 mW for each 256x128 macro and 5 mW for each 64x256
+macro, 52 mW for the ten, which the sign-off adds to the logic's power. Both the power and the IR
+drop are therefore estimates.
 
 Clocks
 ======
@@ -301,12 +193,12 @@ against the data and comes off the PHY margins. The block's constraints allow 30
 setup uncertainty on core_clk, 40 ps on ser_clk and 60 ps on axi_clk, and 8 ps of hold
 uncertainty. Jitter beyond that is the chip's to budget.
 
-The block builds its own clock trees, and the insertion delays from each clock pin to the
-registers are in the figures table. Every port budget counts from the clock as it arrives at the
-block's registers, not at its pin. If your tree delivers the edge to your register that talks to
-the block at the same time as the block's tree delivers it to the block's registers, the budgets
-below apply unchanged. In practice you balance your tree against the block's core_clk insertion
-delay.
+The block builds its own clock trees, and the insertion delays from each clock pin to the registers
+are in the README's table of results (run R14). Every port budget counts from the clock as it
+arrives at the block's registers, not at its pin. If your tree delivers the edge to your register
+that talks to the block at the same time as the block's tree delivers it to the block's registers,
+the budgets below apply unchanged. In practice you balance your tree against the block's core_clk
+insertion delay.
 
 axi_clk and axi_phase
 ---------------------
@@ -316,8 +208,10 @@ from the core_clk root, and its leaves end within 40 ps of the core_clk leaves. 
 ports are timed against axi_clk. The block drives ``axi_phase`` high in each core_clk cycle that
 ends on an axi_clk rising edge, so your AXI master, which runs on core_clk, drives and samples
 the AXI ports only on the core_clk edges that end such a cycle. ``axi_phase`` is itself timed on
-core_clk. After an AXI reset the divider restarts, and ``axi_phase`` is first high again in the
-cycle before the fourth core_clk edge after ``axi_rst_n`` rises.
+core_clk. While ``axi_rst_n`` is low, the divider stops from the third core_clk edge, so axi_clk
+stops low after at most one more whole pulse and ``axi_phase`` is 0 from that edge. After the
+release the divider restarts, and ``axi_phase`` is first high again in the cycle before the fourth
+core_clk edge after ``axi_rst_n`` rises.
 
 Forwarded clocks
 ----------------
@@ -328,6 +222,25 @@ bit. The PHY needs 300 ps setup and 250 ps hold against that edge at its pins. T
 each lane's 40 data bits and ``fwd_clk`` within 60 ps of each other at the pins, and the four
 ``fwd_clk`` pins within 200 ps of each other.
 
+ODU4 mapper and far end
+=======================
+
+The mapper must deliver, on average, one ODU4 frame of 956 blocks in each OTU4 frame period of
+1,167.7 ns, and it may send at up to one block a cycle. At that average rate no frame is sent as
+ODU-AIS, and the mapper may leave a gap of up to 400 core_clk cycles, whether it makes the gap up
+from a backlog or not. The interface document (Rate) gives the conditions of each case and what a
+longer gap does. After a late row the block holds one input frame back for one frame period, so
+the mapper's backlog can grow to about one ODU4 frame (956 blocks), which it must be able to hold.
+
+The FEC parity of RS codeword 5 of row 0 covers OA2 (``28``) in FAS byte 5, while that byte is
+sent as the logical lane marker. The far end must therefore put OA2 back in byte 5 before it
+corrects errors, as ITU-T G.709, Annex C, "Adaptation of OTU3 and OTU4 over multichannel parallel
+interfaces", has the sink align the lanes before error correction and restore OA2 in byte 5 when
+it maps them back into the OTU4 frame (design specification, FEC). The annex was read as reprinted
+in the ITU publication "5G Basics: Core Network Aspects" (2017), not in the current edition of the
+Recommendation. A FAS error request (``ERR_INSERT`` bit 0) inverts FAS bytes 2 and 3 of one frame,
+so a frame aligner that checks only the 32 FAS bits around the OA1 to OA2 transition sees it.
+
 Resets
 ======
 
@@ -335,30 +248,41 @@ Resets
 own synchronizers inside the block, which assert at once and release on the second clock edge,
 so you need not synchronize them. ``axi_rst_n`` also resets your AXI master.
 
-Every reset must stay low for at least 16 ns while core_clk and ser_clk run. The resets may come
-in any order and may overlap, and each part of the block stays in reset until the last reset that
-applies to it is released. At power-up, start both clocks, hold all three resets low for at
-least 16 ns and release them in any order.
+Every reset input must stay low for at least 16 ns while core_clk and ser_clk run, and high for at
+least 6 ns between two assertions. The resets may come in any order and may overlap, and each part
+of the block stays in reset until the last reset that applies to it is released. At power-up,
+start both clocks, hold all three resets low for at least 16 ns and release them in any order.
 
-.. list-table:: First transfer after each reset
+.. list-table:: The ports during and after each reset
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 42 42
 
    * - reset
-     - first transfer
+     - during the reset
+     - after the release
    * - ``core_rst_n``
+     - ``odu_ready`` falls at once and no block is taken. The lanes send at most one more word,
+       then zeros. The AXI slave, ``axi_phase`` and ``fwd_clk`` keep running.
      - ``odu_ready`` rises after the third core_clk edge, so the first block can be taken on the
-       fourth. The block then waits for ``odu_sof``, and the lanes restart with frame 0 once the
-       lane banks and FIFOs have filled.
+       fourth. The block then waits for ``odu_sof``, and the lanes restart together with frame 0
+       within 1.2 us of the first block taken with ``odu_sof``, with the mapper at the average
+       rate.
    * - ``axi_rst_n``
+     - The AXI ready and valid outputs fall at once, and a write whose response has not been given
+       is not made. ``axi_phase`` is 0 from the third core_clk edge. The ODU4 input and the lanes
+       run on.
      - The first AXI address or data can be taken on the fourth axi_clk edge after the divider
        restarts, which is the tenth core_clk edge after ``axi_rst_n`` rises.
    * - ``ser_rst_n``
-     - The lanes restart together with the first frame started after the release.
+     - The lanes send at most one more word, then zeros. ``odu_ready`` and the AXI slave are not
+       affected.
+     - The lanes restart together with the first frame started after the release, within 2.5 us
+       of the release, with the mapper at the average rate.
 
-The ports during and after each reset, edge by edge, are in the interface document. Inside the
-block each reset input reaches its synchronizers within 1.0 ns, with no hold requirement, in both
-modes.
+The edge counts hold when the input rises clear of a clock edge, and in silicon a synchronizer
+may take one edge more. The interface document gives the ports during and after each reset edge
+by edge. Inside the block each reset input reaches its synchronizers within 1.0 ns, with no hold
+requirement, in both modes.
 
 Port budgets
 ============
@@ -428,10 +352,10 @@ drive each input at least as strongly and keep each output's load within 10 fF.
 In shift mode every data port, scan and functional, is timed on scan_clk with 2.0 ns input and
 output delays (minimum 0 ps) of the 10 ns period, so that a tester can drive and strobe all of
 them. The scan ports keep their functional budgets as well, because the chains begin and end at
-them like any other core_clk path. From release 1.3 ``scan_en`` takes the same 2.0 ns and 0 ps
-budget into the SE pin of every scan flop and clock gate. The hand-off constraints hold these
-budgets as the timer read them on the final layout, each against the block register that stands
-nearest the mean clock arrival.
+them like any other core_clk path. ``scan_en`` takes the same 2.0 ns and 0 ps budget into the SE
+pin of every scan flop and clock gate. The hand-off constraints hold these budgets as the timer
+read them on the final layout, each against the block register that stands nearest the mean clock
+arrival.
 
 Scan
 ====
@@ -457,52 +381,53 @@ location after the first global placement. They are cut from one path that runs 
 core and ser domains in that order, so only a chain that spans a domain boundary changes domain,
 and a DLLx1 lockup latch stands at each change. The last chain, which would end in the ser domain,
 ends on the nearest core flop behind one more latch, so that every ``scan_out`` is launched on
-core_clk. The latch is open while the launching clock is low,
-so the next domain takes the bit half a cycle later, which covers the skew between the three trees
-that scan_clk drives. No chain starts or ends on a flop that drives an output port, and every chain
-ends on an AXI or core flop that is not the first stage of a synchronizer. The axi_clk divider, the
-reset synchronizers and the ready and valid flops that the resets clear asynchronously are not
-scanned.
+core_clk. The latch is open while the launching clock is low, so the next domain takes the bit half
+a cycle later, which covers the skew between the three trees that scan_clk drives. No chain starts
+or ends on a flop that drives an output port, and every chain ends on an AXI or core flop that is
+not the first stage of a synchronizer. The axi_clk divider, the reset synchronizers and the ready
+and valid flops that the resets clear asynchronously are not scanned.
+
+Once the clock tree is built, each chain is ordered again by clock leaf inside each run of one
+clock domain, so that a shift hop stays within one leaf or goes from a later leaf to an earlier
+one. A chain keeps its flops, its domains, its lockup latches and its first and last flop.
 
 The kit's scan flops have only an inverted output, and each link runs from one flop's QN to the
 next flop's SI, so a chain inverts at every flop. Take each chain's polarity and order from the
-netlist. ``build/pnr/scan_chains.csv`` lists every chain member with its position and clock
-domain. The chain lengths and the number of lockup latches are in the figures table.
+netlist. The scan chain table, ``otu4_tx_scan_chains.csv`` in the hand-off folder, lists every
+chain member with its chain, position and clock domain, and the own scan check traces it in the
+hand-off netlist.
 
 To capture, hold ``test_mode`` at 1, take ``scan_en`` low and give one scan_clk pulse, which the
-three clock multiplexers put on every clock root. Release 1.3's shift constraints time the shift
-cycles and the capture cycle between them in the one ``shift`` mode. ``scan_en`` is not held
-constant there, so every clock gate passes scan_clk, and the mode times the SI, D and SE pins of
-every scan flop, the ENA and SE pins of every clock gate and the D pin of each lockup latch.
-Release 1.3 is release 1.2's layout unchanged, so only its shift constraints are new, and release
-1.4 keeps them. Time the chip's test mode with release 1.4's views and its hand-off constraints
-``otu4_tx_shift_SS.sdc``, ``otu4_tx_shift_FF.sdc`` and ``otu4_tx_shift_TT.sdc``, which ``make
-release-1.4`` writes into ``build/release_1_4/handoff/``. Earlier releases' shift constraints leave part of the block
-untimed (see `Open items`_).
+three clock multiplexers put on every clock root. The shift constraints time the shift cycles and
+the capture cycle between them in the one ``shift`` mode. ``scan_en`` is not held constant there,
+so every clock gate passes scan_clk, and the mode times the SI, D and SE pins of every scan flop,
+the ENA and SE pins of every clock gate and the D pin of each lockup latch. Time the chip's test
+mode with the hand-off constraints ``otu4_tx_shift_SS.sdc``, ``otu4_tx_shift_FF.sdc`` and
+``otu4_tx_shift_TT.sdc``.
 
 Base layers and spare cells
 ===========================
 
-From release 1.4 the chip takes its base layers, the layers that form the cells, from this
-block's release. Once those masks are made, a fix to the block can change only its metal and vias.
-Release 1.4 is therefore release 1.3's layout with spare cells in its fill, so that a later fix of
-a few gates and a register can be made by rewiring alone. No cell of release 1.3 moves, and no
-port, pin or signal net of the function changes. The new nets are the spares' tie and output nets,
-and each core_clk leaf that gained a spare flop has one more sink. ``make release-1.4`` writes
-release 1.4's views into ``build/release_1_4/handoff/``. They are the same set of views as release
-1.3's plus the spare table, and the netlist, GDS, abstract and SPEF hold the spare cells, so take
+The chip takes its base layers, the layers that form the cells, from this block's release. Once
+those masks are made, a fix to the block can change only its metal and vias. Release 2.0 therefore
+holds spare cells in the fill of its layout, so that a later fix of a few gates and a register can
+be made by rewiring alone. The spare stage adds them to the layout's final database and routes
+them with every other net held, so no placed cell moves and no port, pin or signal net of the
+function changes. The new nets are the spares' tie and output nets, and each clock leaf that gains
+a spare flop has one more sink. The netlist, GDS, abstract and SPEF hold the spare cells, so take
 them together.
-Release 1.4 replaced release 1.3 as the release, and as the source of the chip's base layers, once
-its release sign-off passed with its goals and frozen table (run R11).
 
-The floorplan document gives the tiles, the cluster and the rules by which the spare flops were
-clocked. In short, 61 tiles of 19.44 um hold a cluster of gates with a tie-high and a tie-low cell,
-12 tiles of control logic hold a second one, and 55 tiles also hold one spare scan flop (run R11).
+The floorplan document gives the tiles, the cluster and the rules by which the spare flops are
+clocked. In short, every 19.44 um tile whose fill has room clear of the signal wires on M1 and M2
+holds a cluster of gates with a tie-high and a tie-low cell, tiles of control logic hold a second
+cluster, and a tile also holds one spare scan flop where a clock leaf with hold headroom passes
+near it. The counts of release 2.0 are in the README's table of results (run R14).
 
 Spare table
 -----------
 
-``otu4_tx_spare_cells.csv`` in the hand-off folder lists every spare cell, one a line.
+``otu4_tx_spare_cells.csv`` in the hand-off folder lists every spare cell, one a line. Release 2.0
+uses none of them, so every spare in the table is free.
 
 .. list-table:: Columns of the spare table
    :header-rows: 1
@@ -524,7 +449,7 @@ Spare table
      - ``tCC_RR``, column and row of the 19.44 um tile counted from the core's lower-left corner at
        (2.16, 2.16) um
    * - ``domain``
-     - for a spare flop, the clock domain of its leaf (``core_clk``). Empty for a gate.
+     - for a spare flop, the clock domain of its leaf (for example ``core_clk``). Empty for a gate.
    * - ``leaf_net``
      - for a spare flop, the clock leaf net that its clock pin is on. Empty for a gate.
 
@@ -536,7 +461,8 @@ and the flop's D, SI and SE are tied low.
 Using the spares in a metal-only fix
 ------------------------------------
 
-Make the fix on release 1.4's final database with every cell where it stands:
+Make the fix on release 2.0's final database, ``build/release_2_0/pnr/final.odb``, with every cell
+where it stands:
 
 #. Find the nearest cluster. Take the tile of the logic to be changed from its location and look
    up that tile's cells in the table by their names. If the tile has no cluster, or its cluster
@@ -549,72 +475,24 @@ Make the fix on release 1.4's final database with every cell where it stands:
    inverter needs its other input low). Keep every tie cell at 16 loads or fewer.
 #. Connect the spare's output to the net that it must drive, in place of its open output net.
 #. To use a spare flop as a register, rewire its D, and its SI and SE as well if the register must
-   join a scan chain, but keep its clock. Every spare flop is already clocked by a core_clk leaf,
-   with D, SI and SE tied low, and is on no scan chain. Like the design's other scan flops it has
-   only an inverted output (QN). A register that joins a chain changes the chain order that the
-   tester uses.
+   join a scan chain, but keep its clock. Every spare flop is already clocked by the leaf that the
+   table gives, with D, SI and SE tied low, and is on no scan chain. Like the design's other scan
+   flops it has only an inverted output (QN). A register that joins a chain changes the chain
+   order that the tester uses.
 
 Every change stays in metal and vias. No cell moves, no cell is added, and the fill stays where it
 is. In the flow the fix opens an incremental global route (``global_route -start_incremental``),
 makes the connections, destroys the wires of each net that it touched, closes the incremental
 route (``global_route -end_incremental``) and routes in detail. Hold every other net while it
-routes (wire type ``FIXED``), as release 1.4's spare stage does, or the router moves wires of the
-function out of the way. The layout is then extracted and
-signed off with a frozen table against release 1.4's final DEF whose kept kinds include
-``base_layers``.
+routes (wire type ``FIXED``), as the spare stage does, or the router moves wires of the function
+out of the way. The layout is then extracted and signed off with a frozen table against release
+2.0's final DEF whose kept kinds include ``base_layers``.
 
 A fix that must also leave the upper masks as they are cannot route that way, because lowering
 the top routing layer on a routed database stops at the old guides of unchanged nets above M4.
-Release 1.6 cuts each changed net below
-V4, routes the new pieces on M2 to M4 in a session of their own in which every other net is
-special wiring, and splices them into the layout (see Release 1.6 in the releases document).
-
-Release 1.6, the current metal revision
----------------------------------------
-
-Release 1.6 is release 1.4's base layers with new metal and vias, and it supersedes release 1.5
-as the block's metal revision. It has release 1.5's function. A FAS error request (ERR_INSERT bit
-0) inverts FAS bytes 2 and 3 of one frame in place of byte 0, and the ID register reads
-``0x4F54_0002``, the same value as release 1.5's (see the interface document). Software cannot
-tell release 1.5 from release 1.6 by the ID, which does not matter because release 1.5 is not
-made. Releases 1.0 to 1.4 read ``0x4F54_0001``. Nothing else changes at any port. The constraints
-and the scan chain order are release 1.4's, and the netlist, GDS, abstract, SPEF and timing views
-come from release 1.6's own layout in ``build/release_1_6/handoff/`` (``make release-1.6``).
-
-The fix used 33 of release 1.4's spare cells and rewired 68 nets. No cell was added, removed,
-moved or resized, and the fill is release 1.4's. Every base layer and every layer from V4 up (V4
-to V8, M5 to M9 and Pad) is release 1.4's, wires and vias included. The metal revision changes
-the seven masks that the mask list, ``otu4_tx_mask_list.csv``, gives as changed: M1, V1, M2, V2,
-M3, V3 and M4 (run R13).
-Order those masks for the metal revision and keep release 1.4's for every other layer.
-
-Release 1.6's spare table has the columns of release 1.5's, described below, and lists its 33
-used spares as ``used`` with their connections. The two revisions used different spares, so take
-the free spares of a later fix from release 1.6's table.
-
-Release 1.5, superseded
------------------------
-
-Release 1.5 is release 1.4's base layers with new metal and vias, and it was the first metal
-revision. Release 1.6 supersedes it, so its masks are not to be made, and it stays buildable to
-its hash with ``make release-1.5``. It changes two things that a port can show. A FAS error
-request (ERR_INSERT bit 0) inverts FAS bytes 2 and 3 of one frame in place of byte 0, so that a
-frame aligner that checks only the 32 FAS bits around the OA1 to OA2 transition sees it, and the
-ID register reads ``0x4F54_0002`` (see the interface document). Releases 1.0 to 1.4 read
-``0x4F54_0001``. Nothing else changes at any port. The constraints and the scan chain order are
-release 1.4's, and the netlist, GDS, abstract, SPEF and timing views come from release 1.5's own
-layout in ``build/release_1_5/handoff/`` (``make release-1.5``).
-
-The fix used 41 of release 1.4's spare cells and rewired 88 nets. No cell was added, removed,
-moved or resized, and the fill is release 1.4's. The hand-off's mask list
-(``otu4_tx_mask_list.csv``) compares release 1.5's GDS with release 1.4's layer by layer. It finds
-every base layer equal and 13 masks changed: M1 to M7 and V1 to V6. M8, M9, V7 and V8 are release
-1.4's. Release 1.6 makes the same change on at most seven of those masks.
-
-Release 1.5's spare table adds two columns to release 1.4's. ``status`` is ``used`` for a spare
-that release 1.5 rewired and ``free`` otherwise, and ``connections`` gives every pin of a used
-spare with its net (``A=_040858_;B=...``). A later fix must count only on the free spares. Release
-1.5 used the clusters of tiles t02_04, t03_01 to t03_04, t04_02, t04_03, t05_00 and t05_01.
+Release 1.6's stage cuts each changed net below V4, routes the new pieces on M2 to M4 in a session
+of their own in which every other net is special wiring, and splices them into the layout (see
+Release 1.6 in the releases document).
 
 What rests on the typical-only SRAM views
 =========================================
@@ -634,24 +512,28 @@ estimates:
 The behavioural model of ``fakeram7_64x256``, which the kit does not ship, is written by the
 project. Real memories in their place need their own timing, power and IR analysis.
 
+Earlier releases
+================
+
+Releases 1.0 to 1.6 are described in the releases document, with what each changed and how each
+is built and signed off at commit ``3bd1d3b``. Release 2.0 supersedes release 1.6 and the base
+layers of release 1.4 that release 1.6 kept. At the ports it has release 1.6's function except for
+the rate and reset behaviour given above, which the releases document lists. Its ID register
+reads ``0x4F54_0002``, as release 1.6's does, so software cannot tell the two apart by the ID. Do
+not combine a view or a mask of an earlier release with those of release 2.0.
+
 Open items
 ==========
 
 * Timing through the SRAMs and their power are estimates, as above.
-* The sign-off DRC checks a sample of the die's 576 windows of 9.9 um in each run. Run R07 and
-  seven further seeds together drew 254 of them, 245 of the L's 432, all clean
-  (``runs/07_release.rst``). The other windows were not checked. The notch's 144 windows hold no
-  layout.
+* The sign-off DRC checks a sample of the die's 576 windows of 9.9 um in each run, and a window
+  that no run drew is not checked. The notch's 144 windows hold no layout.
 * IR drop is fed over the block's own M9 pins with ideal supplies. The chip's bump plan is not
   known here.
-* Eight scan chains hold about 1,970 flops each, against the plan's estimate of 1,600, because
-  the design has 15,800 flops.
-* The shift constraints of releases 1.0 to 1.2 hold ``scan_en`` at 1, which leaves the flops
-  behind the clock gates and every SE pin untimed. Release 1.3 times them, and the
-  capture cycle with them.
 * The abstract obstructs the Pad layer over the whole L.
-* The timing views agree with the block within 5% of the delays that each figure is built from.
-  142 of the 801 input setup and hold figures differ from the block's by more than 5% of their own
-  value, by at most 12 ps, so time the block flat where those ports are tight.
-* Of the RTL mutants that the testbench does not catch, two are equivalent and two change
-  nothing that a port can show.
+* The timing views agree with the block within 5% of the delays that each figure is built from,
+  so time the block flat where a port's budget is tight.
+* In a plain OpenSTA session with the kit's Liberty and release 1.0's hand-off netlist (run R07),
+  the hold check at the scan input of one lane bank register reported no path, while the sign-off
+  times it. The cause was not found, so make sure that your timer reports the scan inputs' hold
+  checks.

@@ -128,12 +128,13 @@ pins are on M4, end on the notch edge, lie on M4 tracks and follow the PHY's
 lane order. It sizes the macro to the notch and mirrors each block pin across
 the notch edge into the macro.
 
-``make handoff`` writes the views of the current layout to
-``build/handoff/phy_tx_lanes.lef``, ``.lib`` and ``.sv``. The sign-off's
-``rebuilt`` check fails unless the committed files in ``views/`` equal them,
-so after a new layout you regenerate the committed views from it::
+``make release`` (or ``make handoff``) writes the views of the release's
+layout to ``build/release_2_0/handoff/phy_tx_lanes.lef``, ``.lib`` and ``.sv``.
+The sign-off's ``rebuilt`` check fails unless the committed files in
+``views/`` equal them, so after a new layout you regenerate the committed
+views from it::
 
-    python3 scripts/phy_views.py --def build/pnr/final.def --out views
+    python3 scripts/phy_views.py --def build/release_2_0/pnr/final.def --out views
 
 Checking the views
 ------------------
@@ -141,7 +142,7 @@ Checking the views
 Run the check from the repository root after placement::
 
     python3 tests/check_phy_view.py
-    python3 tests/check_phy_view.py --def build/pnr/final.def
+    python3 tests/check_phy_view.py --def build/release_2_0/pnr/final.def
 
 It reads the lane pins and the die area of the placed DEF
 (``build/pnr/2_place.def`` unless you give ``--def``) and the three views,

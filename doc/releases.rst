@@ -2,18 +2,29 @@
 OTU4 transmit releases
 ======================
 
-``otu4_tx``, the 100G OTU4 multilane transmit framer, has been handed to chip integration in seven
-releases. Release 1.0 is the first layout. Every later release starts from an earlier release's
-final database or function, and each is signed off with ``signoff run CONFIG --release`` on its
-release commit. Release 1.6 is the current release and the block's metal revision, and release
-1.4 stays the hand-off of the chip's base layers. Release 1.6 supersedes release 1.5, which stays
-buildable to its hash. The README gives the targets and results of the current release, and its
-open items.
+``otu4_tx``, the 100G OTU4 multilane transmit framer, has been handed to chip integration in eight
+releases. Release 2.0 is the current release. It is a new layout of the repaired RTL, so its base
+layers and its metal are new and every mask changes. It supersedes release 1.6, the metal revision,
+and with it the base layers of release 1.4 that release 1.6 kept. The README gives the targets and
+results of the current release, and its open items.
 
-Each release has its own make target, and ``make signoff`` rebuilds them all from a clean
-checkout and compares every final DEF with the released one (``make release-defs``). The released
-hashes are kept in ``release/final_def.sha256``. The figures that you find in each
-section below come from that release's own run.
+This tree builds release 2.0 alone. Releases 1.0 to 1.6 were built by a chain of layouts and ECOs,
+each starting from an earlier release's final database or function. Their scripts, patches,
+sign-off configurations and make rules stay in the tree (``eco/``, ``release/``,
+``flow/eco*.tcl``, ``signoff/otu4_tx_1_*.toml`` and others), but the Makefile no longer includes
+their rules. The sections below are the records of those releases. The releases are built and
+signed off at commit ``3bd1d3b``, for example::
+
+   git checkout 3bd1d3b
+   make release-1.6
+   make signoff
+
+At that commit ``make signoff`` rebuilds releases 1.0 to 1.6 from a clean checkout, compares every
+final DEF with the released hash in ``release/final_def.sha256`` (``make release-defs``) and signs
+off release 1.6, and ``make signoff-1.0`` to ``make signoff-1.6`` sign off one release each. Every
+make target that the sections of releases 1.0 to 1.6 name is that commit's. Each release was signed
+off with ``signoff run CONFIG --release`` on its release commit, and the figures in each section
+come from that release's own run.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -23,8 +34,15 @@ section below come from that release's own run.
      - release run
      - release commit
      - final DEF sha256
+   * - 2.0
+     - new layout of the repaired RTL, with ECO 1 and ECO 2 in the RTL and spare cells in its fill,
+       every mask new
+     - R14
+     - ``-``
+     - ``-``
    * - 1.6
-     - ECO 2 again on release 1.4's spares, with V4 and every layer above it held
+     - ECO 2 again on release 1.4's spares, with V4 and every layer above it held, superseded by
+       release 2.0
      - R13
      - ``5268606``
      - ``6259a24d4fac73fe25ead159fd96f23704d48fc2fed30afd50c45a3caf510532``
@@ -59,7 +77,75 @@ section below come from that release's own run.
      - ``e41568d``
      - ``94048b3994c23d2130702c3e33e86693f8807cc8d5993f6a117d8352cb57ea4a``
 
-.. Add each new release above release 1.6, newest first
+.. Add each new release above release 2.0, newest first
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of ``rtl/``. The RTL holds release 1.6's function, with functional
+ECO 1 and ECO 2 written into it, and repairs two faults of release 1.6's RTL that worked cases in
+simulation had shown (rows F1 and F2 of the design review):
+
+- Lane banks. Release 1.6 handed whole banks over between the writer and the reader, so at every
+  bank change the writer was only one bank ahead, and a mapper at the average ODU4 rate got
+  ODU-AIS frames from frame 2 on. In release 2.0 each lane's two banks form one 120-word ring that
+  the reader follows word by word, each group read returns one round of credit to the sequencer,
+  and the writer keeps its start-up lead of about 550 cycles of line time for as long as the mapper
+  keeps the average rate.
+- Resets. In release 1.6 reset outputs that assert at once reached flops that they do not clear,
+  a clock gate and the axi_clk divider, so a reset input that fell between two clock edges could
+  step part of their state. In release 2.0 these take copies that a two-stage synchronizer brings
+  to a clock edge, and the AXI write holding flags clear at once.
+
+The plan of the layout was reviewed before it was built, and its findings are rows N1 to N9 of the
+design review. At the ports, release 2.0 differs from release 1.6 only in these points, which the
+interface document specifies:
+
+- A mapper at the average ODU4 rate gets no ODU-AIS frame, and it may leave a gap of up to 400
+  core_clk cycles, whether it makes the gap up from a backlog or not.
+- After a core reset the lanes restart within 1.2 us of the first block taken with ``odu_sof``,
+  and after a ser reset within 2.5 us of the release, with the mapper at the average rate.
+- During an AXI reset, ``axi_phase`` is 0 from the third core_clk edge, where the divider stops,
+  and a write that the reset meets is not made.
+- A reset input must stay high for at least 6 ns between two assertions, besides staying low for
+  at least 16 ns.
+
+Everything else at the ports is release 1.6's. A FAS error request inverts FAS bytes 2 and 3, the
+parity of RS codeword 5 of row 0 covers OA2 in FAS byte 5, and the ID register reads
+``0x4F54_0002``, so software cannot tell release 2.0 from release 1.6 by the ID. The testbench's
+rate runs (``make bench-rate``) and the reset assertion test (``make bench-reset-assert``) fail on
+release 1.6's RTL.
+
+``make release`` (also ``make release-2.0`` and ``make handoff``) runs synthesis, floorplan,
+placement, clock tree, routing, timing repair and finish in ``build/pnr``, then the spare stage,
+the release's final database and every hand-off view in ``build/release_2_0/pnr`` and
+``build/release_2_0/handoff``. The layout runs with one set of settings, which carries what
+releases 1.2 and 1.3 introduced: hold repair with the kit's hold cells, scan chains ordered again by
+clock leaf once the clock tree is built, and the shift and capture constraints in every stage. The
+left and bottom edge pins are placed from release 1.1's pin table
+(``release/pins_release_1_1.csv``), so the ports, pin placement, pin order and outline are those
+of every earlier release. The PHY views are generated from the layout, and the sign-off fails unless
+they equal the committed views in ``views/``.
+
+The cells are placed anew and the wires routed anew, so every mask changes, base layers and metal
+alike. The chip takes release 2.0's base layers and metal together and keeps no layer of release
+1.4 or 1.6, and it must be timed again with release 2.0's views. The spare stage
+(``flow/spare_1_4.tcl``) puts spare cells into release 2.0's fill by release 1.4's rules, starting
+from ``build/pnr``'s final database. Release 2.0's spare table has release 1.4's columns, and
+every spare in it is free. The stage's summary (``build/release_2_0/pnr/5_eco_summary.txt``) and
+the README give release 2.0's counts.
+
+Release 2.0's sign-off configuration is ``signoff/otu4_tx.toml``. It holds the locked limits and
+the functional and shift modes, judges ``rtl/`` through ``build/syn`` and ``build/release_2_0``,
+fails unless the PHY views rebuilt from the layout equal ``views/``, and holds the release to
+``build/pnr``'s final DEF with a frozen table (ports, pins, pin order, outline, placement and clock
+tree, with the spare flops as the one exception). Its goals are no cell moved or removed and a hold
+slack of at least 10 ps. Since every mask is new, no frozen table against an earlier release, no
+released DEF and no mask list apply. ``make signoff`` builds the release, signs it off and then runs
+the own checks, ``make handoff-check`` and ``make path-report`` on its layout.
+
+The release run is R14. Its release commit and the hash of its final DEF go into the table above
+once that run has passed.
 
 Release 1.6
 ===========
@@ -70,7 +156,8 @@ reads ``0x4F54_0002``, as in release 1.5. Release 1.5's stage routed every rewir
 its pins on any layer, so its metal revision changed 13 masks (M1 to M7 and V1 to V6). Release 1.6
 holds V4 and every layer above it exactly as release 1.4 has them, so its metal revision changes
 at most M1, V1, M2, V2, M3, V3 and M4, and every base layer is release 1.4's. No cell is added,
-removed, moved or resized. Release 1.6 supersedes release 1.5 as the block's metal revision.
+removed, moved or resized. Release 1.6 supersedes release 1.5 as the block's metal revision, and
+release 2.0 supersedes release 1.6.
 
 The stage
 ---------
@@ -172,22 +259,22 @@ The mask list (``otu4_tx_mask_list.csv``) finds every base layer and every layer
 to release 1.4's, and seven masks changed: M1, V1, M2, V2, M3, V3 and M4. Release 1.6 does not
 reach five masks, because the cut lower pieces and the cleared nets hold M4 and V3 shapes.
 
-To build release 1.6, you run ``make release-1.6``. It builds release 1.4 and ECO 2's patched copy
-if needed, runs the stage and writes the final database and every hand-off view, with the spare
-table and the mask list, in ``build/release_1_6/``. ``make signoff-1.6`` signs it off and runs the
-own checks, hand-off checks and path report on its layout, and ``make signoff`` does the same as
-part of its full run. ``make eco2-drc-1.6`` runs further DRC seeds until every window that the
-rewired nets and used spares touch has been drawn or six seeds have run, and
-``make eco2-windows-1.6`` lists the run that drew each touched window. ``make eco2-test``,
-``make eco2-bench-on-1.4`` and ``make eco2-faults`` run ECO 2's bench on its patched copy, on
-release 1.4's RTL and on the three planted faults.
+At commit ``3bd1d3b`` you build release 1.6 with ``make release-1.6``. It builds release 1.4 and
+ECO 2's patched copy if needed, runs the stage and writes the final database and every hand-off
+view, with the spare table and the mask list, in ``build/release_1_6/``. ``make signoff-1.6`` signs
+it off and runs the own checks, hand-off checks and path report on its layout, and that commit's
+``make signoff`` does the same as part of its full run. ``make eco2-drc-1.6`` runs further DRC
+seeds until every window that the rewired nets and used spares touch has been drawn or six seeds
+have run, and ``make eco2-windows-1.6`` lists the run that drew each touched window. ``make
+eco2-test``, ``make eco2-bench-on-1.4`` and ``make eco2-faults`` run ECO 2's bench on its patched
+copy, on release 1.4's RTL and on the three planted faults.
 
 Release 1.5
 ===========
 
 Release 1.6 supersedes release 1.5 as the block's metal revision, and release 1.5's masks are not
-to be made. Release 1.5 stays buildable to its hash (``afa4286d...``) with ``make release-1.5``,
-and ``make signoff`` still compares its final DEF with the released one.
+to be made. At commit ``3bd1d3b`` release 1.5 is built to its hash (``afa4286d...``) with ``make
+release-1.5``, and that commit's ``make signoff`` compares its final DEF with the released one.
 
 Release 1.5 is the first metal revision of release 1.4. It keeps release 1.4's base layers, spare
 cells included, and has new metal and vias. A FAS error request (ERR_INSERT bit 0) now inverts FAS
@@ -234,13 +321,13 @@ insertion of 326.3 ps and skews of 42.4, 12.3 and 21.0 ps (core, axi, ser) at SS
 replaced release 1.4 as the release only then, and release 1.4 stays the hand-off of the base
 layers.
 
-To build release 1.5, you run ``make release-1.5``. It builds release 1.4 if needed, runs the
-metal-only stage and writes the final database and every hand-off view, with the mask list, in
-``build/release_1_5/``. ``make signoff-1.5`` signs it off and runs the own checks, hand-off checks
-and path report on its layout. ``make eco2-drc`` runs further DRC seeds, and
-``make eco2-windows`` lists the windows that the rewired nets and used spares touch with the run
-that drew each. ``make eco2-test``, ``make eco2-bench-on-1.4`` and ``make eco2-faults`` run ECO 2's
-bench on its patched copy, on release 1.4's RTL and on the two planted faults.
+At commit ``3bd1d3b`` you build release 1.5 with ``make release-1.5``. It builds release 1.4 if
+needed, runs the metal-only stage and writes the final database and every hand-off view, with the
+mask list, in ``build/release_1_5/``. ``make signoff-1.5`` signs it off and runs the own checks,
+hand-off checks and path report on its layout. ``make eco2-drc`` runs further DRC seeds, and ``make
+eco2-windows`` lists the windows that the rewired nets and used spares touch with the run that drew
+each. ``make eco2-test``, ``make eco2-bench-on-1.4`` and ``make eco2-faults`` run ECO 2's bench on
+its patched copy, on release 1.4's RTL and on the two planted faults.
 
 Release 1.4
 ===========
@@ -256,8 +343,9 @@ and the flop's clock joins that leaf. Every spare input is tied (D, SI and SE of
 every output is open, and every cell and net is named ``spare_`` and its tile. The spares are
 routed with every other net held, so no placed cell moved, no wire of the function changed and no
 hold cell was added. In all, 1,150 cells in 61 tiles with 55 flops take 99.9 um2. The spare table
-(``otu4_tx_spare_cells.csv``) is a hand-off view, and ``doc/integration.rst`` says how a
-metal-only fix uses it. ``doc/floorplan.rst`` gives the plan and its rules.
+(``otu4_tx_spare_cells.csv``) is a hand-off view, and the integration guide says how a metal-only
+fix uses it. The floorplan document gives the plan and its rules, which release 2.0's spare stage
+applies to its own layout.
 
 A trial in seven tiles ran the sign-off's structure, equiv, rtl, gatesim, constrained,
 electrical, frozen and lvs checks and the own checks first. Only ``frozen`` rejected anything, the
@@ -274,10 +362,10 @@ moved or removed. The release commit is ``ab855ee``, and
 setup slack +150.3 ps, hold +12.4 ps, 9,548.2 um2 of cells and 105.689 mW at the workload, core_clk
 insertion of 326.3 ps and skews of 42.8, 12.3 and 21.0 ps (core, axi, ser) at SS.
 
-To build release 1.4, you run ``make release-1.4``. It builds release 1.3 if needed, runs the
-spare stage and writes the final database and every hand-off view, with the spare table, in
-``build/release_1_4/``. ``make signoff-1.4`` signs it off and runs the own checks, hand-off checks
-and path report on its layout. ``make spare-drc`` runs further DRC seeds, and
+At commit ``3bd1d3b`` you build release 1.4 with ``make release-1.4``. It builds release 1.3 if
+needed, runs the spare stage and writes the final database and every hand-off view, with the spare
+table, in ``build/release_1_4/``. ``make signoff-1.4`` signs it off and runs the own checks,
+hand-off checks and path report on its layout. ``make spare-drc`` runs further DRC seeds, and
 ``make spare-windows`` lists the windows that the spares touch with the run that drew each.
 
 Release 1.3
@@ -308,16 +396,16 @@ own two modes, a frozen table and goals. The sign-off refuses release 1.2's fina
 of release 1.3, whose final DEF is the same file ("frozen.start is the final layout itself"), and
 cannot read release 1.2's database. Its ``frozen`` check therefore starts from release 1.2's final
 netlist and holds the ports, every cell and connection, the clock tree and the logic. Placement,
-cells and fill, pins, pin order, outline and wires are held by ``make release-defs``, which
-compares release 1.3's final DEF with release 1.2's released one by sha256. That split stands in
-``signoff/pending`` as ``release_1_3_frozen_layout``. Sign-off version 1.6d, tried during
-releases 1.5 and 1.6, gives the same refusal. The goals are hold at least 10 ps, setup at
+cells and fill, pins, pin order, outline and wires are held by ``make release-defs`` at commit
+``3bd1d3b``, which compares release 1.3's final DEF with release 1.2's released one by sha256. That
+split stands in ``signoff/pending`` as ``release_1_3_frozen_layout``. Sign-off version 1.6d, tried
+during releases 1.5 and 1.6, gives the same refusal. The goals are hold at least 10 ps, setup at
 least 100 ps, cell area at most 9,495.5 um2 and power at most 106.128 mW. The release commit is
 ``cad1edd``, and ``signoff run signoff/otu4_tx_1_3.toml --release`` on it gave ``SIGNOFF PASS``
 (run R10).
 
-To build release 1.3, you run ``make release-1.3``, which writes it in ``build/release_1_3/``, and
-``make signoff-1.3`` signs it off.
+At commit ``3bd1d3b`` you build release 1.3 with ``make release-1.3``, which writes it in
+``build/release_1_3/``, and ``make signoff-1.3`` signs it off.
 
 Release 1.2
 ===========
@@ -339,8 +427,9 @@ with 13,014 hold buffers (1,026.8 um2, 0.82 mW), and release 1.2 meets it with 2
 - The chain table for the tester is ``build/release_1_2/handoff/otu4_tx_scan_chains.csv``, and the
   own scan check traces it in the hand-off netlist.
 
-These changes sit behind the release setting ``PNR_RELEASE``, whose default builds releases 1.0
-and 1.1 exactly as released, and ``make signoff`` checks both final DEFs against R07's and R08's.
+At commit ``3bd1d3b`` these changes sit behind the release setting ``PNR_RELEASE``, whose default
+builds releases 1.0 and 1.1 exactly as released, and that commit's ``make signoff`` checks both
+final DEFs against R07's and R08's. Release 2.0's layout makes them without a setting.
 Release 1.2's sign-off configuration is ``signoff/otu4_tx_1_2.toml``, with the locked limits and a
 frozen table against release 1.1's layout (ports, pins, pin order, outline). Its goals are set
 from the hold-cell count: cell area at most 9,812.8 um2, power at most 106.448 mW, hold at least
@@ -352,8 +441,8 @@ gave ``SIGNOFF PASS`` (run R09). Its shift constraints, like those of releases 1
 ``scan_en`` at 1 and so leave the flops behind clock gates and every SE pin untimed (see release
 1.3).
 
-To build release 1.2, you run ``make release-1.2``, which writes it with the scan chain table in
-``build/release_1_2/``, and ``make signoff-1.2`` signs it off.
+At commit ``3bd1d3b`` you build release 1.2 with ``make release-1.2``, which writes it with the scan
+chain table in ``build/release_1_2/``, and ``make signoff-1.2`` signs it off.
 
 Release 1.1
 ===========
@@ -376,8 +465,8 @@ DRC sample of run R08 drew 4 of the 7 windows that the ECO touches. A further
 ``--only drc --seed 3`` run on its layout drew the other 3, all clean
 (``runs/10_release_1_3.rst``).
 
-To build release 1.1, you run ``make eco1``, which writes it in ``build/eco1/``, and
-``make signoff-1.1`` signs it off. ``make eco1-bench-on-1.0`` runs the ECO's bench on release
+At commit ``3bd1d3b`` you build release 1.1 with ``make eco1``, which writes it in ``build/eco1/``,
+and ``make signoff-1.1`` signs it off. ``make eco1-bench-on-1.0`` runs the ECO's bench on release
 1.0's RTL, which must fail.
 
 Release 1.0
@@ -385,10 +474,11 @@ Release 1.0
 
 The release commit of release 1.0 is ``e41568d``, signed off in run R07 (``runs/07_release.rst``)
 with ``SIGNOFF PASS``, 30 checks and nothing pending, setup +150.5 ps, hold +14.5 ps and IR drop
-0.71%. The RTL is frozen at commit ``259f71f`` with ``LANE_FIFO_DEPTH`` = 8, and release 1.0's
-RTL, flow scripts and constraints build it unchanged since. Release 1.2's changes sit behind the
-release setting, and release 1.0's rebuilt final DEF still equals R07's. Its shift mode leaves the
-flops behind clock gates and every SE pin untimed, as release 1.2's does.
+0.71%. The RTL is frozen at commit ``259f71f`` with ``LANE_FIFO_DEPTH`` = 8. At commit ``3bd1d3b``
+release 1.0's RTL, flow scripts and constraints still build it unchanged, because release 1.2's
+changes sit behind the release setting there, and the rebuilt final DEF equals R07's. Its shift
+mode leaves the flops behind clock gates and every SE pin untimed, as release 1.2's does.
 
-To build release 1.0, you run ``make handoff``, which writes the layout and every hand-off view in
-``build/handoff/``, and ``make signoff-1.0`` signs it off.
+At commit ``3bd1d3b`` you build release 1.0 with ``make handoff``, which writes the layout and every
+hand-off view in ``build/handoff/``, and ``make signoff-1.0`` signs it off. In this tree ``make
+handoff`` builds release 2.0.
