@@ -4,13 +4,14 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# Pick the part to run: the default set, the rate runs, or the reset assertion test alone
+# Pick the part to run: the default set, the rate runs, or one unit test alone
 PART=default
 case "${1:-}" in
   --long) PART=long ;;
   --reset-assert) PART=reset_assert ;;
+  --lane-bank) PART=lane_bank ;;
   "") ;;
-  *) echo "usage: $0 [--long | --reset-assert]"; exit 2 ;;
+  *) echo "usage: $0 [--long | --reset-assert | --lane-bank]"; exit 2 ;;
 esac
 
 BUILD=${BUILD_DIR:-build/tb}
@@ -101,7 +102,7 @@ for cells in asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_INVBUF_RVT_TT_201020.v 
 done
 
 failed=0
-if [ "$PART" != reset_assert ]; then
+if [ "$PART" = default ] || [ "$PART" = long ]; then
   # Build the bench as sign-off does
   echo "run_bench: building otu4_tx_tb"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
@@ -151,8 +152,32 @@ if [ "$PART" = default ]; then
   fi
 fi
 
+# Lane bank unit test, with the bank's own assertions counted rather than stopping the run
+if [ "$PART" = default ] || [ "$PART" = lane_bank ]; then
+  echo "run_bench: building lane_bank_tb"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
+    -j "$THREADS" --top-module lane_bank_tb -Mdir "$BUILD/bank_obj" "$RTL/otu4_pkg.sv" tests/lane_bank_tb.sv \
+    "$RTL/lane_bank.sv" "$RTL/sram_64x256.sv" tb/models/fakeram7_64x256.sv "$RTL/clock_gate.sv" \
+    "$KIT/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$BUILD/logs/bank_build.log" 2>&1 || {
+      tail -30 "$BUILD/logs/bank_build.log"
+      echo "run_bench: lane_bank_tb build failed"
+      exit 1
+    }
+  start=$(date +%s%N)
+  "$BUILD/bank_obj/Vlane_bank_tb" +seed=1 +verilator+error+limit+1000000 > "$BUILD/logs/lane_bank.log" 2>&1 || true
+  seconds=$(awk -v a="$start" -v b="$(date +%s%N)" 'BEGIN { printf "%.1f", (b - a) / 1e9 }')
+  grep '^lane_bank: .* passed, .* failed' "$BUILD/logs/lane_bank.log" || true
+  if grep -q '^lane_bank: 11 passed, 0 failed' "$BUILD/logs/lane_bank.log" && ! grep -q '%Error' "$BUILD/logs/lane_bank.log"; then
+    echo "run_bench: lane_bank PASS $seconds s"
+  else
+    failed=$((failed + 1))
+    echo "run_bench: lane_bank FAIL $seconds s ($BUILD/logs/lane_bank.log)"
+    grep -m 5 'ERROR\|%Error' "$BUILD/logs/lane_bank.log" | sed 's/^/    /' || true
+  fi
+fi
+
 # Reset assertion unit test, which looks inside the design
-if [ "$PART" != long ]; then
+if [ "$PART" = default ] || [ "$PART" = reset_assert ]; then
   echo "run_bench: building reset_assert_tb"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
     -j "$THREADS" --top-module reset_assert_tb -Mdir "$BUILD/reset_obj" \
