@@ -400,7 +400,11 @@ report_clock_trees
 report_lane_pins
 
 # Order the chains by clock leaf
+# The lane output flops' scan connections move too, so their nets are free for the reorder.
+set lane_output_paths [lane_output_nets]
+unset_dont_touch $lane_output_paths
 source [file join $root flow scan_reorder.tcl]
+set_dont_touch $lane_output_paths
 summary_line $scan_reorder_summary
 estimate_parasitics -placement
 

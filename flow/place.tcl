@@ -15,8 +15,12 @@ set_dont_use $repair_dont_use
 flow_hook place_start
 
 # Global placement
+# Timing-driven placement rebuffers nets as it goes, so the lane output nets are kept from it.
+set lane_nets [lane_output_nets]
+set_dont_touch $lane_nets
 set place_density 0.65
 global_placement -timing_driven -density $place_density
+unset_dont_touch $lane_nets
 
 # Put the lane output cells beside their pins
 # Timing-driven placement pulls a lane's output flops towards the logic that feeds them, at
@@ -92,6 +96,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 set_dont_touch $lane_buffers
 puts "place: [llength $lane_buffers] lane port buffers of $port_buffer_master"
+set lane_nets [lane_output_nets]
+set_dont_touch $lane_nets
+puts "place: [llength $lane_nets] nets from the lane output flops to their pins kept from repair"
 
 # Repair at the slow corner
 repair_design

@@ -95,3 +95,30 @@ proc flow_hook {name} {
     uplevel #0 [list source $hook]
   }
 }
+
+# Nets from each lane output flop to its data pin
+# Any cell added there would move the pin against the lane's other pins and its forwarded clock,
+# so the nets are kept from every repair. The lane pins' hold in shift is met at the ser_clk
+# mux's scan input instead (eco.tcl).
+proc lane_output_nets {} {
+  set nets {}
+  foreach port [get_ports {lane*_data[*]}] {
+    set net [sta::find_net [get_full_name $port]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+      lappend nets $net
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        break
+      }
+
+      # Go back through buffers and inverters only, so the flop ends the walk
+      set cell [get_cells -of_objects $driver]
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [get_nets -of_objects $inputs]
+    }
+  }
+  return $nets
+}

@@ -294,31 +294,6 @@ foreach {role master} $spare_gates {
 }
 set flop_sites [master_sites $spare_flop_master]
 
-# Choose the tiles
-# A tile takes a cluster where its free runs hold the gates and the flop; a tile of control
-# logic takes a second cluster of gates.
-set tiles {}
-set second {}
-foreach tile [lsort [dict keys $free]] {
-  set sites 0
-  foreach run [dict get $free $tile] {
-    incr sites [expr {([lindex $run 2] - [lindex $run 1]) / $site_width}]
-  }
-  if {$sites < $gate_sites + $flop_sites + 8} {
-    summary_line "tile $tile: $sites free sites, too few for a cluster"
-    continue
-  }
-  if {$tile_list ne "" && $tile ni $tile_list} {
-    continue
-  }
-  lappend tiles $tile
-  set control [expr {[dict exists $tile_control $tile] ? [dict get $tile_control $tile] : 0}]
-  if {$control >= $control_register_count && $sites >= 2 * $gate_sites + $flop_sites + 16} {
-    lappend second $tile
-  }
-}
-summary_line "tiles with a cluster: [llength $tiles] ([join $tiles { }]); with a second cluster of gates: [llength $second] ([join $second { }])"
-
 # Place a cell into the free runs of its tile, nearest a point
 # A run is split where the cell goes; the fill under the cell is removed once all cells are placed.
 proc take_place {tile sites x y {limit ""}} {
@@ -355,6 +330,70 @@ proc take_place {tile sites x y {limit ""}} {
   return [list $px $ry $best_distance]
 }
 
+# Cells of a cluster, widest first
+# Placing the widest cells first keeps a narrow cell from splitting the one run that a wide
+# cell needs.
+proc cluster_roles {} {
+  set roles {}
+  foreach {role master} [concat [list tiehi $::tie_high_master tielo $::tie_low_master] $::spare_gates] {
+    lappend roles [list $role $master [master_sites $master]]
+  }
+  return [lsort -integer -decreasing -index 2 $roles]
+}
+
+# Try clusters on a copy of a tile's free runs, around a point
+# The sites may add up and still leave no run wide enough for a cell, so every cell of the
+# clusters is placed in trial and the runs are put back.
+proc clusters_fit {tile clusters with_flop x y} {
+  set saved [dict get $::free $tile]
+  set fits [expr {!$with_flop || [take_place $tile $::flop_sites $x $y] ne ""}]
+  for {set cluster 0} {$fits && $cluster < $clusters} {incr cluster} {
+    foreach role [cluster_roles] {
+      if {[take_place $tile [lindex $role 2] $x $y] eq ""} {
+        set fits 0
+        break
+      }
+    }
+  }
+  dict set ::free $tile $saved
+  return $fits
+}
+
+# Centre of a tile
+proc tile_centre {tile} {
+  lassign [tile_box $tile] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# Choose the tiles
+# A tile takes a cluster where its free runs hold the gates and the flop; a tile of control
+# logic takes a second cluster of gates.
+set tiles {}
+set second {}
+foreach tile [lsort [dict keys $free]] {
+  set sites 0
+  foreach run [dict get $free $tile] {
+    incr sites [expr {([lindex $run 2] - [lindex $run 1]) / $site_width}]
+  }
+  if {$sites < $gate_sites + $flop_sites + 8} {
+    summary_line "tile $tile: $sites free sites, too few for a cluster"
+    continue
+  }
+  if {![clusters_fit $tile 1 1 {*}[tile_centre $tile]]} {
+    summary_line "tile $tile: $sites free sites, in runs too short for a cluster"
+    continue
+  }
+  if {$tile_list ne "" && $tile ni $tile_list} {
+    continue
+  }
+  lappend tiles $tile
+  set control [expr {[dict exists $tile_control $tile] ? [dict get $tile_control $tile] : 0}]
+  if {$control >= $control_register_count && $sites >= 2 * $gate_sites + $flop_sites + 16 && [clusters_fit $tile 2 1 {*}[tile_centre $tile]]} {
+    lappend second $tile
+  }
+}
+summary_line "tiles with a cluster: [llength $tiles] ([join $tiles { }]); with a second cluster of gates: [llength $second] ([join $second { }])"
+
 set spare_cells {}
 set spare_nets {}
 proc add_spare {name master x y} {
@@ -389,8 +428,9 @@ proc signal_terms {inst direction} {
 # Build one cluster of gates with its ties around a point
 proc build_cluster {tile prefix x y} {
   set places {}
-  foreach {role master} [concat [list tiehi $::tie_high_master tielo $::tie_low_master] $::spare_gates] {
-    set place [take_place $tile [master_sites $master] $x $y]
+  foreach entry [cluster_roles] {
+    lassign $entry role master sites
+    set place [take_place $tile $sites $x $y]
     if {$place eq ""} {
       error "spare: tile $tile has no room for ${prefix}_$role"
     }
@@ -615,12 +655,20 @@ foreach tile $tiles {
     }
   }
   set flop_place {}
+  set clusters [expr {$tile in $second ? 2 : 1}]
   foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     lassign $candidate name headroom sx sy
     if {[dict exists $chosen_leaves $name]} {
       continue
     }
+    set saved [dict get $free $tile]
     set flop_place [take_place $tile $flop_sites $sx $sy [expr {$stub_limit * $dbu}]]
+
+    # Give the place back where the gates would no longer fit beside it
+    if {$flop_place ne "" && ![clusters_fit $tile $clusters 0 {*}[lrange $flop_place 0 1]]} {
+      dict set free $tile $saved
+      set flop_place {}
+    }
     if {$flop_place ne ""} {
       break
     }
@@ -652,8 +700,13 @@ foreach tile $tiles {
   if {$tile in $second} {
     set xs [lmap place [dict get $control_places $tile] {lindex $place 0}]
     set ys [lmap place [dict get $control_places $tile] {lindex $place 1}]
-    build_cluster $tile ${prefix}_b [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set control_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set control_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {[clusters_fit $tile 1 0 $control_x $control_y]} {
+      build_cluster $tile ${prefix}_b $control_x $control_y
+    } else {
+      summary_line "tile $tile: no room left for the second cluster"
+    }
   }
 }
 summary_line "spare cells: [llength $spare_cells] in [llength $tiles] tiles; flops [dict size $chosen_leaves];\
