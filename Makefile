@@ -52,12 +52,12 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth place layout eco release release-2.0 handoff picture eco-free equivalence equivalence-synth early \
+.PHONY: all synth place layout eco release release-2.0 handoff picture equivalence equivalence-synth early \
   check-floorplan test own-checks handoff-check path-report signoff clean FORCE
 all: synth
 
 include tools/tools.mk
--include tests/bench.mk
+include tests/bench.mk
 
 # File list
 $(SYN_DIR)/rtl.f: $(DESIGN_JSON) FORCE
@@ -99,12 +99,6 @@ $(HANDOFF_DIR)/$(TOP)_scan_chains.csv: $(FINAL_DEF)
 
 $(HANDOFF_DIR)/$(TOP)_spare_cells.csv: $(FINAL_DEF)
 	cp $(RELEASE_PNR)/spare_cells.csv $@
-
-# Spare cells free for a metal-only ECO, by function
-eco-free: $(HANDOFF_DIR)/$(TOP)_spare_cells.csv
-	@awk -F, 'NR > 1 && $$3 != "TIEHI" && $$3 != "TIELO" {count[$$3]++; total++} \
-	  END {for (kind in count) printf "eco-free: %-6s %5d\n", kind, count[kind]; \
-	  printf "eco-free: %d spare cells in %s\n", total, FILENAME}' $<
 
 # PHY black-box views from the final layout
 PHY_VIEWS := $(addprefix $(HANDOFF_DIR)/phy_tx_lanes.,lef lib sv)
@@ -174,6 +168,9 @@ test:
 	echo "test: bench, mutants and coverage"; \
 	if signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/test; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); failures="$$failures bench"; fi; \
+	echo "test: unit tests of the lane FIFO, the lane bank and the reset assertion"; \
+	if BUILD_DIR=$(BUILD)/tb_units $(MAKE) --no-print-directory bench-units; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); failures="$$failures units"; fi; \
 	echo "test: synthesis and placement"; \
 	if $(MAKE) --no-print-directory place; then \
 	  passed=$$((passed + 1)); \
@@ -292,10 +289,11 @@ path-report:
 
 # Full sign-off from a clean checkout, outside CI
 # The release is built, signed off, and then its own checks, the hand-off views read back and the
-# worst paths run on the sign-off's parasitics. Every step runs, also after one has failed, and the
-# last line counts them. SIGNOFF_FLAGS can add --record or --release.
+# worst paths run on the sign-off's parasitics, and the testbench's rate runs. Every step runs,
+# also after one has failed, and the last line counts them. SIGNOFF_FLAGS can add --record or
+# --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := own-checks handoff-check path-report
+SIGNOFF_STEPS := own-checks handoff-check path-report bench-rate
 
 signoff:
 	@passed=0; failed=0; failures=""; \

@@ -1,6 +1,6 @@
 # Rate runs and the reset assertion unit test
 
-.PHONY: bench-rate bench-reset-assert
+.PHONY: bench-rate bench-units bench-reset-assert bench-lane-bank
 
 # Largest gaps that must give no ODU-AIS, from a source that makes them up and from one that does not
 GAP_MAX_BURST ?= 400
@@ -11,3 +11,9 @@ bench-rate:
 
 bench-reset-assert:
 	bash tests/run_bench.sh --reset-assert
+
+bench-units:
+	bash tests/run_bench.sh --units
+
+bench-lane-bank:
+	bash tests/run_bench.sh --lane-bank

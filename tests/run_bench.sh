@@ -4,14 +4,15 @@ set -euo pipefail
 
 cd "$(dirname "$0")/.."
 
-# Pick the part to run: the default set, the rate runs, or one unit test alone
+# Pick the part to run: the default set, the rate runs, the unit tests, or one unit test alone
 PART=default
 case "${1:-}" in
   --long) PART=long ;;
+  --units) PART=units ;;
   --reset-assert) PART=reset_assert ;;
   --lane-bank) PART=lane_bank ;;
   "") ;;
-  *) echo "usage: $0 [--long | --reset-assert | --lane-bank]"; exit 2 ;;
+  *) echo "usage: $0 [--long | --units | --reset-assert | --lane-bank]"; exit 2 ;;
 esac
 
 BUILD=${BUILD_DIR:-build/tb}
@@ -135,7 +136,7 @@ if [ "$PART" = default ] || [ "$PART" = long ]; then
   awk -v a="$total_start" -v b="$(date +%s%N)" 'BEGIN { printf "run_bench: all runs took %.1f s\n", (b - a) / 1e9 }'
 fi
 
-if [ "$PART" = default ]; then
+if [ "$PART" = default ] || [ "$PART" = units ]; then
   # Lane FIFO unit test at every even depth
   echo "run_bench: building lane_fifo_tb"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$THREADS" --top-module lane_fifo_tb \
@@ -153,7 +154,7 @@ if [ "$PART" = default ]; then
 fi
 
 # Lane bank unit test, with the bank's own assertions counted rather than stopping the run
-if [ "$PART" = default ] || [ "$PART" = lane_bank ]; then
+if [ "$PART" = default ] || [ "$PART" = units ] || [ "$PART" = lane_bank ]; then
   echo "run_bench: building lane_bank_tb"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
     -j "$THREADS" --top-module lane_bank_tb -Mdir "$BUILD/bank_obj" "$RTL/otu4_pkg.sv" tests/lane_bank_tb.sv \
@@ -177,7 +178,7 @@ if [ "$PART" = default ] || [ "$PART" = lane_bank ]; then
 fi
 
 # Reset assertion unit test, which looks inside the design
-if [ "$PART" = default ] || [ "$PART" = reset_assert ]; then
+if [ "$PART" = default ] || [ "$PART" = units ] || [ "$PART" = reset_assert ]; then
   echo "run_bench: building reset_assert_tb"
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD --timescale 1ns/1ps \
     -j "$THREADS" --top-module reset_assert_tb -Mdir "$BUILD/reset_obj" \
