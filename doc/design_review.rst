@@ -38,6 +38,13 @@ plan scripts, the AXI register RTL, ECO 2's RTL patch, the record of run R12 and
 notes on the frozen check and on ECOs. That review showed three faults, K1 to K3, and the plan was
 fixed as the table gives. Run R13 (``runs/13_release_1_6.rst``) is the release run of release 1.6.
 
+Two faults of release 1.6's RTL, F1 and F2, were shown by worked cases in simulation. Their repair
+changes how the lane banks hand over between writer and reader, and how the reset outputs reach
+the logic, so the plan of release 2.0 (a new layout of the repaired RTL) was reviewed once, by
+working cases through the changed specification against the requirements, with a cycle model of
+the row buffer, sequencer, lane rings and line written for the review. That review showed nine
+faults, N1 to N9, and the plan was fixed as the table gives before the layout.
+
 .. list-table:: Review findings
    :header-rows: 1
    :widths: 5 33 7 33 22
@@ -512,3 +519,87 @@ fixed as the table gives. Run R13 (``runs/13_release_1_6.rst``) is the release r
        The own check ``wiring at V4 and above on release 1.5's layout``
        (``tests/upper_layers_test.sh``), in which it must pass on release 1.4's DEF and fail on
        release 1.5's. The splice's stop, which passed with no shape drawn at V4 or above. Run R13.
+   * - F1
+     - A mapper at the average rate (0.8187 blocks a cycle, never ahead of it) got ODU-AIS from
+       frame 2 on. Whole banks were handed over, so at every bank change the writer was exactly one
+       bank ahead, where the ODU-AIS rule left 36 cycles, and the start-up lead was lost to 500
+       cycles of back-pressure while the first bank was read. A backlog mapper's gap of 100 cycles
+       gave ODU-AIS in half the runs.
+     - high
+     - The two banks of a lane form one 120-word ring that the reader follows word by word from 60
+       words on; each group read returns one round of credit, the sequencer starts with 28, and
+       ``urgent`` is ``level <= 6``. The writer keeps its lead of 57 to 60 words while the mapper
+       keeps the rate, and a gap of 400 cycles gives no ODU-AIS, made up or not.
+     - ``test=even_rate`` (60 frames), ``test=even_late_row`` (gaps of 100 to 1,500 cycles, and
+       single gaps of 400), ``test=backlog_gap`` (gaps up to 400), all failing on release 1.6's RTL;
+       ``test=shortfall`` and ``test=underrun`` for the rule's safety. Run R14.
+   * - F2
+     - ``ser_rst_n`` falling between two core edges reached the sequencer's ``issue`` through
+       ``flushing`` and ``credit_ok`` while it waited for credit, so part of about 60 flops that only
+       core_reset clears could step. ``core_axi_reset`` reached the axi_clk divider's data, and the
+       toggle guard and the sequencer's settings enable took the AXI resets at once.
+     - high
+     - Those flops, the divider and the FEC parity clock gate take ``_q`` copies that a second
+       two-stage synchronizer brings to a core edge, and the AXI logic takes ``axi_logic_reset``.
+     - ``tests/reset_assert_tb.sv`` (200 resets between edges, 155 of them failing on release 1.6's
+       RTL), ``test=reset_ser``, ``test=reset_axi``, ``test=reset_min``.
+   * - N1
+     - Each bank is a single-port SRAM. With a ring, the writer and the reader meet in one bank
+       (66 times in 20,000 cycles in the review's model), and one access is lost.
+     - high
+     - The pack register's write takes the port and the reader waits, at most 3 cycles, which
+       the ODU-AIS rule's budget now counts (35 of 54 cycles).
+     - The SRAM wrapper's assertion on a read and write together, in every run.
+   * - N2
+     - The plan did not say that slots of a ser reset flush go out without credits. Read as
+       written, the sequencer would wait for returns from lane banks held in reset.
+     - high
+     - The specification states that slots from ``core_ser_reset_q`` until the first frame start
+       after its release carry the drop mark, go out without credits and are discarded at the lane
+       banks, and credits restart at 28 at that frame start, as the RTL does.
+     - ``test=reset_ser``, ``test=reset_min``, ``tests/reset_assert_tb.sv``.
+   * - N3
+     - The margins section gave no figures for the lead and the gaps.
+     - medium
+     - The specification gives 57 to 60 words at each row wait and about 450 cycles of lateness
+       before ``urgent``, and the interface the gaps of 400 cycles.
+     - ``make bench-rate``.
+   * - N4
+     - A minimum high time of 3 ns between assertions was too short for ``core_axi_reset_q`` to
+       follow the release when a synchronizer takes one edge more, and the divider would then take
+       ``core_axi_reset`` at once.
+     - medium
+     - 6 ns, in the specification and the interface.
+     - None: a rule on the reset inputs, which zero-delay simulation does not exercise.
+   * - N5
+     - The interface gave ``axi_phase`` as 0 from the first core edge of an AXI reset, while the
+       divider now stops on the third.
+     - medium
+     - The interface says the third edge, and the testbench's AXI check allows it.
+     - ``test=reset_axi``, ``test=axi_cases``.
+   * - N6
+     - The divider's hold and release were not written, so R1 could not be derived.
+     - medium
+     - The specification gives them: held while ``core_axi_reset_q`` and ``core_axi_reset`` are both
+       asserted, running again on the first edge after ``core_axi_reset`` falls, so R1 stays c4.
+     - The testbench's check that ``axi_phase`` is first high before c4, in every AXI reset.
+   * - N7
+     - A guard taken from ``core_reset_q`` would drop ERR_INSERT and SNAPSHOT writes up to c6 after
+       a core reset, against the interface's c4.
+     - medium
+     - The guard takes ``core_reset`` at once, which is allowed because ``core_reset`` clears every
+       flop that the guard reaches.
+     - ``test=reset_core``, ``test=fas_error_and_id``.
+   * - N8
+     - The reset table could be read as clearing the sequencer's copy of the settings on an AXI
+       reset, which would shift a lane's groups for good.
+     - medium
+     - The table says that the copy is held while ``axi_logic_reset`` is asserted.
+     - ``test=reset_axi``, ``test=lane_map_errors``.
+   * - N9
+     - With the write holding flags on the delayed reset, a write whose address and data were both
+       taken could still be made on the next axi_clk edge, without a response.
+     - low
+     - The holding flags clear at once, with the ready and valid flops, so such a write is never
+       made, and the interface says so.
+     - ``test=axi_cases``, ``test=reset_axi``.

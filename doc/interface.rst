@@ -215,7 +215,7 @@ the divider restarts (see Resets at the ports).
      - core_clk
      - high in each core_clk cycle that ends on an axi_clk rising edge
      - first high in the cycle before c4
-     - 0 from the first core_clk edge of an AXI reset, runs in the other resets
+     - 0 from the third core_clk edge of an AXI reset, runs in the other resets
    * - ``lane0_data`` to ``lane3_data``
      - out
      - 40 each
@@ -283,19 +283,37 @@ Rate
 
 The mapper must deliver, on average, one ODU4 frame in each OTU4 frame period of 1,167.7 ns, which
 is 956 blocks in 1,167.7 core_clk cycles or 0.8187 blocks a cycle (0.8185 when the frame period is
-rounded to 1,168 cycles). It may send at up to one block a cycle. Short gaps of any pattern are
-allowed, as long as each OTU4 row arrives before the lane banks need it (see the ODU-AIS rule in
-the design specification). With the mapper at the average rate and random gaps, no frame is sent
-as ODU-AIS.
+rounded to 1,168 cycles). It may send at up to one block a cycle. Gaps of any pattern are allowed,
+as long as each OTU4 row arrives before the lane banks need it (see the ODU-AIS rule in the design
+specification). With the mapper at the average rate and random gaps, no frame is sent as ODU-AIS.
+
+.. list-table:: Longest gap without ODU-AIS, for a mapper at the average rate
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - mapper
+     - gap
+     - checked by
+   * - makes the gap up from its backlog at up to one block a cycle, and has caught up before the
+       next gap
+     - 400 cycles
+     - ``test=backlog_gap``
+   * - does not make the gap up, after a core or ser reset and with no gap before it
+     - 400 cycles
+     - ``test=even_late_row``
+
+A gap that the mapper does not make up shortens the next one that it may leave by as much, since
+the lane banks hold a fixed lead over the line. A longer gap makes the late row go out as ODU-AIS,
+and the frames go whole again after it (see Framing and ODU-AIS).
 
 ``odu_ready`` falls when both row buffer banks are occupied. After a core reset the block takes
-blocks as they come until both banks of every lane bank are full. The writer then waits about 550
-cycles for the first bank to be read, while the row buffer can take only two rows, and from then on
-the block takes blocks only as fast as the line sends frames. A mapper at the average rate
-therefore keeps a backlog of up to about 420 blocks from its start. After a late OTU4 row, one input
-frame is held for one frame period (the frame being received after a late row 1, the next one after
-a late row 2, 3 or 4), and the backlog can grow to about one ODU4 frame (956 blocks). The mapper
-must be able to hold back that many blocks.
+blocks as they come, because the lane banks take up to 70 words a lane before the writer waits,
+which is more than a mapper at the average rate delivers before the lanes start. From then on the
+block takes blocks only as fast as the line sends frames. A mapper at the average rate therefore
+keeps a backlog of a few blocks from its start. After a late OTU4 row, one input frame is held for
+one frame period (the frame being received after a late row 1, the next one after a late row 2, 3
+or 4), and the backlog can grow to about one ODU4 frame (956 blocks). The mapper must be able to
+hold back that many blocks.
 
 Framing and ODU-AIS
 -------------------
@@ -669,8 +687,8 @@ Where requests meet
 Resets at the ports
 ===================
 
-Each reset input must stay low for at least 16 ns while core_clk and ser_clk run. Resets may come
-in any order and overlap. Below, c1 is the first core_clk rising edge after the reset input rises,
+Each reset input must stay low for at least 16 ns while core_clk and ser_clk run, and high for at
+least 6 ns between two assertions. Resets may come in any order and overlap. Below, c1 is the first core_clk rising edge after the reset input rises,
 and R1 is the first axi_clk rising edge after the divider restarts. The counts hold when the input
 rises clear of a clock edge. In silicon the synchronizer may take one edge more.
 
@@ -687,10 +705,12 @@ rises clear of a clock edge. In silicon the synchronizer may take one edge more.
        slave, ``axi_phase`` and ``fwd_clk`` keep running.
      - ``odu_ready`` rises after c3, so the first block can be taken on c4. The block then waits
        for ``odu_sof``. The lanes restart together with frame 0 once the lane banks and FIFOs have
-       filled.
+       filled, within 1.2 us of the first block taken with ``odu_sof``, with the mapper at the
+       average rate.
    * - ``axi_rst_n``
-     - AWREADY, WREADY, ARREADY, BVALID and RVALID fall at once. ``axi_phase`` is 0 from the first
-       core_clk edge, and axi_clk stops low. The ODU4 input and the lanes run on.
+     - AWREADY, WREADY, ARREADY, BVALID and RVALID fall at once, and a write whose response has
+       not been given is not made. axi_clk stops low after at most one more whole pulse, and
+       ``axi_phase`` is 0 from the third core_clk edge. The ODU4 input and the lanes run on.
      - The divider restarts. ``axi_phase`` is high in the cycle before c4, and R1 is c4. The
        registers are reset on R1 and R2. At power-up, TTI and SM_CONTROL are unknown until then, and
        frames sent before then carry unknown TTI and SM bytes, while CONTROL and LANE_MAP act with
@@ -701,8 +721,9 @@ rises clear of a clock edge. In silicon the synchronizer may take one edge more.
      - The lanes send at most one more word, then zeros. ``odu_ready`` and the AXI slave are not
        affected.
      - The core discards frames up to the next frame start, then refills the lane banks and FIFOs,
-       and the four lanes restart together with the first frame started after the release. LLM and
-       MFAS go on from where they were.
+       and the four lanes restart together with the first frame started after the release, within
+       2.5 us of the release, with the mapper at the average rate. LLM and MFAS go on from where
+       they were.
 
 When resets overlap, each port follows the rows of the resets that apply to it and stays in reset
 until the last of them is released.
