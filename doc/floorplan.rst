@@ -47,9 +47,11 @@ The macro areas are their footprints, not the Liberty areas. The estimate gives 
 Outline at RTL freeze
 ---------------------
 
-The outline is set from the synthesized area at 54% over the L. Synthesis of the frozen RTL (commit ``259f71f``,
-``LANE_FIFO_DEPTH`` = 8) gives 45,523 cells and 22,477 um2, of which 14,891 um2 are the SRAMs by
-their Liberty area, which leaves 7,586 um2 of standard cells.
+The outline is set from the synthesized area at 54% over the L. Synthesis of the RTL at its freeze
+(commit ``259f71f``, ``LANE_FIFO_DEPTH`` = 8) gives 45,523 cells and 22,477 um2, of which 14,891
+um2 are the SRAMs by their Liberty area, which leaves 7,586 um2 of standard cells. The current RTL
+synthesizes to 45,791 cells and 22,475 um2 (7,584 um2 of standard cells), which keeps the outline
+at 54%.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -75,18 +77,15 @@ their Liberty area, which leaves 7,586 um2 of standard cells.
      - 42,340 um2
 
 The side is rounded up to a whole number of 0.27 um rows and 0.054 um sites, and the notch corner
-at half the side is on the same grids. Placement and its repair grow the standard cells to about
-9,200 um2, so the placed design stands at about 58% over the L.
+at half the side is on the same grids. Placement and its repair grow the standard cells to 9,109
+um2, so the placed design stands at 57.5% over the L.
 
 Cells as placed are counted after global placement and its repair, scan flops included, without
 tap, fill, clock tree and hold buffers. Hold repair is counted separately, because it can add
 several buffers at each SRAM input and on short scan paths. ``scripts/cell_count.py``, which
-``make place`` runs, counts 50,305 cells as placed at the frozen outline (run R07), and the
-final layout of that run holds 13,014 hold buffers and 891 clock tree cells besides. Release 1.2
-counts 50,397 cells as placed and holds 2,406 hold cells in its final layout (run R09). Every
-layout from release 1.2 on, release 2.0's included, places its left and bottom edge pins from
-release 1.1's pin table, ``release/pins_release_1_1.csv``, because pin placement would otherwise
-follow the netlist.
+``make place`` runs, counts 49,681 cells as placed, and the final layout holds 3,703 hold cells
+and 799 clock tree cells besides. The left and bottom edge pins are placed from a fixed pin table,
+``release/pins_release_1_1.csv``, because pin placement would otherwise follow the netlist.
 
 Regions
 =======
@@ -282,10 +281,8 @@ puts the spares into fill only. No placed cell moves, no signal net of the funct
 again and no hold cell is added, and the fill is put back around each cluster. The integration
 document says how a metal-only fix uses the spares.
 
-The stage was first run for release 1.4, on release 1.3's layout, and release 2.0 runs it on its
-own layout. The counts in this section are from the stage's summary in run R11 (release 1.4).
-Release 2.0's counts depend on its own layout and are in its stage's summary
-(``build/release_2_0/pnr/5_eco_summary.txt``).
+The counts in this section are from the stage's log and summary in run R14, the sign-off run of
+release 2.0 (``build/release_2_0/pnr/spare.log`` and ``5_eco_summary.txt``).
 
 Tiles
 -----
@@ -302,25 +299,25 @@ placement blockage, which includes the soft blockages of the SRAM pin channels a
 fill must also lie clear of every signal wire on M1 and M2, with 0.054 um to spare, because a spare
 cell there would short that wire or leave its pins no way in, and the function's wires must stay
 as they are. ``scripts/route_blockage.py`` lists those wires from the layout's final DEF, and
-265,083 fill sites under them are left out. 78 tiles have free fill. 17 of them have too few free
-sites for a cluster, so 61 tiles get one.
+272,457 fill sites under them are left out. 79 tiles have free fill. 18 of them have too few free
+sites, or free runs too short, for a cluster, so 61 tiles get one.
 
 A late fix is most likely in the control logic, so a tile with at least 8 control registers and
 room for both gets a second cluster of gates. The control registers are those of the AXI
 registers, the frame sequencer, overhead insertion other than its output data register, and the
 lane distributor other than its data registers. Synthesis names registers only, which is why the
 tiles are found by their registers. The second cluster is placed at the centre of those registers
-in the tile. Twelve tiles have one: t03_00, t03_01, t03_03, t03_04, t04_00, t04_01, t04_02,
-t04_04, t05_00, t05_01, t05_04 and t05_05.
+in the tile. Twelve tiles have one: t03_01, t03_02, t03_03, t04_00, t04_01, t04_03, t04_04,
+t04_05, t05_00, t05_01, t05_06 and t06_00.
 
 Clusters
 --------
 
 A cluster holds kinds that together build any small function, all in regular Vt at the kit's
-smallest sizes. Inverters come three to a cluster because they are the netlist's most used
-function (12,233 of the final netlist's cells). Functional ECO 1 took 12 cells (two AND5, three
-AND2, one NAND2 and six OR2 gates, run R08), which a fix would build from the NAND2, NOR2 and
-inverters of two or three clusters, with the AO22 as a multiplexer.
+smallest sizes. Inverters come three to a cluster because the inverter is the netlist's most used
+gate function (12,608 cells in the final layout). A fix of 12 gates, such as functional ECO 1
+(two AND5, three AND2, one NAND2 and six OR2 gates), is built from the NAND2, NOR2 and inverters of
+two or three clusters, with the AO22 as a multiplexer.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -401,9 +398,9 @@ sits at a fixed level, and each is left open on a net of its own.
 
 The stage writes every spare cell with its cell, function, location, tile and, for a flop, its
 domain and leaf net into ``spare_cells.csv``, which the hand-off copies as
-``otu4_tx_spare_cells.csv``.
+``otu4_tx_spare_cells.csv``. Every spare in it is free.
 
-.. list-table:: Spares in release 1.4 (run R11)
+.. list-table:: Spares (run R14)
    :header-rows: 1
    :widths: 60 40
 
@@ -415,8 +412,11 @@ domain and leaf net into ``spare_cells.csv``, which the hand-off copies as
      - 55, all on core_clk leaves
    * - spare area
      - 99.9 um2
-   * - spare area budget, 2% of release 1.3's 9,448.3 um2 (run R10)
-     - 189 um2
+   * - spare area budget, 2% of the standard cells before the spares
+     - 189.5 um2
+
+The budget is taken from the 9,476.4 um2 of standard cells, taps left out, that
+``scripts/utilization.py`` counts in ``build/pnr``'s final DEF.
 
 Clock of the spare flops
 ------------------------
@@ -427,32 +427,32 @@ the domain that owns its tile, which is the domain of most of the tile's registe
 and its stub delay the leaf and every end that it captures, so the leaf is chosen by measured
 headroom rather than by distance. A leaf qualifies when it passes every rule of the table below.
 
-.. list-table:: Leaf rules (748 leaves, run R11)
+.. list-table:: Leaf rules (686 leaves, run R14)
    :header-rows: 1
    :widths: 70 30
 
    * - rule
      - leaves that fail it
    * - no clock gate stands between the leaf and its root
-     - 490
+     - 434
    * - it drives scan flops only and no lane output flop, so no fwd_clk path and no SRAM clock pin
-     - 24
+     - 23
    * - its latest sink arrives at least 5 ps before its domain's latest sink at SS
-     - 40
+     - 30
    * - every end that its flops capture keeps at least 19 ps of hold in the flow's own extraction,
        over SS, TT and FF in both modes
-     - 19
+     - 15
    * - its TT slew is at most 45 ps
-     - 3
+     - 1
    * - leaves that qualify
-     - 172
+     - 183
 
 The 19 ps hold bar is the 10 ps goal, 4 ps of headroom for the stub, and 5 ps because the flow's
 extraction reads hold up to 5 ps better than the sign-off's. The 45 ps slew bar stays well under
 the 60 ps that the sign-off's clock check allows. The stub is at most 10 um, and at most one spare
 flop joins a leaf. A tile takes the qualified leaf of its domain with the most headroom that has a
 sink within 10 um of a free place in the tile. Six tiles with a cluster have no such leaf and
-therefore no flop: t02_04, t04_00, t10_03, t10_04, t11_03 and t11_05. The stage
+therefore no flop: t01_09, t01_11, t02_04, t04_00, t05_00 and t05_11. The stage
 writes each chosen leaf with its headroom before and after, its stub, its margin to the latest
 sink and its TT slew into ``spare_leaves.csv``.
 
@@ -468,11 +468,11 @@ is fixed by choosing another leaf, never by a hold cell.
 Sign-off of the spare stage
 ---------------------------
 
-Release 2.0's sign-off configuration, ``signoff/otu4_tx.toml``, keeps the ports, pins, pin order,
+The sign-off configuration, ``signoff/otu4_tx.toml``, keeps the ports, pins, pin order,
 outline, placement and clock tree of the layout's final DEF, with one exception,
 ``spare_t*_flop``, because each spare flop is a new sink of a clock leaf.
 
-.. list-table:: Goals of the spare stage in release 2.0
+.. list-table:: Goals of the spare stage
    :header-rows: 1
    :widths: 30 25 45
 
@@ -485,7 +485,3 @@ outline, placement and clock tree of the layout's final DEF, with one exception,
    * - hold slack
      - at least +10 ps
      - the flow's hold margin, with the spare flops on their leaves
-
-Release 1.4's configuration, ``signoff/otu4_tx_1_4.toml``, held the same kinds against release
-1.3's final DEF and added goals on cell area, power and setup slack that were derived from release
-1.3's sign-off (see the releases document). In release 2.0 every spare is free.

@@ -340,7 +340,9 @@ interleaves the five logical lanes of group ``LANE_MAP[2p+1:2p]`` bit by bit, an
 words on every lane. The four lanes start on the same ser_clk edge with the first word of the same
 frame, and from then on each lane sends one word every ser_clk cycle. A lane sends zeros before it
 starts, in any cycle in which its FIFO is empty (an underrun, flagged in ``STATUS.UNDERRUN``) and
-for the whole of a frame in which its ``CONTROL.LANE_EN`` bit is 0.
+for the whole of a frame in which its ``CONTROL.LANE_EN`` bit is 0. FAS byte 5 of row 0 carries
+the LLM, and the parity of RS codeword 5 of row 0 is computed with OA2 (``28``) in that byte, so
+the far end puts OA2 back before it decodes row 0 (see FEC in the design specification).
 
 The data bits are launched by flops on the ser_clk rising edge, and ``fwd_clk[N]`` is ser_clk
 inverted, so its rising edge falls in the middle of each bit. At the pins, the PHY needs 300 ps of
@@ -363,63 +365,6 @@ pins within 200 ps of each other.
 
 A duty-cycle error of ser_clk moves the fwd_clk edge one for one and comes off one of these
 margins. The pin order of the lanes along the notch edge is given in the floorplan document.
-
-Releases 1.0 and 1.1
---------------------
-
-The two releases differ at the ports only in the parity of RS codeword 5 of row 0, which is byte 5
-of block columns 239 to 254 of row 0. Release 1.1 computes it with OA2 in FAS byte 5, and release
-1.0 with the LLM that both releases send there.
-
-.. list-table:: FAS byte 5 of row 0 by release
-   :header-rows: 1
-   :widths: 20 40 40
-
-   * - release
-     - sent on the lanes
-     - covered by the parity
-   * - 1.0
-     - LLM
-     - LLM
-   * - 1.1
-     - LLM
-     - ``28`` (OA2)
-
-In a frame sent with ``CONTROL.FEC_EN`` at 1 whose LLM is not 40 (``28``), all 16 of these parity
-bytes differ between the releases, scrambled or not, and so do the lane bits that carry them on
-every enabled lane. Every other bit of that frame, and every bit of a frame with FEC_EN at 0 or
-LLM 40, is the same in both. Nothing else changes at any port: the timing of every port in
-cycles, the registers, their reset values and the error insertions are the same. The ID register
-reads ``0x4F54_0001`` in both releases, so software cannot tell them apart.
-
-Releases 1.4 to 1.6
--------------------
-
-Releases 1.2 to 1.4 are the same as release 1.1 at every port. Release 1.5, the first metal
-revision of release 1.4, differs from it at the ports only in the bytes that a FAS error inverts
-and in the value of the ID register. Release 1.6 makes the same change again with fewer masks and
-is the same as release 1.5 at every port, ID included.
-
-.. list-table:: FAS error and ID by release
-   :header-rows: 1
-   :widths: 20 50 30
-
-   * - release
-     - FAS bytes 0 to 5 of a FAS-error frame
-     - ID
-   * - 1.0 to 1.4
-     - ``09 F6 F6 28 28`` and the LLM
-     - ``0x4F54_0001``
-   * - 1.5 and 1.6
-     - ``F6 F6 09 D7 28`` and the LLM
-     - ``0x4F54_0002``
-
-In every release the inverted bytes are sent unscrambled, and the parity covers them as sent. In a
-FAS-error frame sent with ``CONTROL.FEC_EN`` at 1, the parity of RS codewords 0, 2 and 3 of row 0
-therefore differs between releases 1.4 and 1.5 as well, scrambled or not. Every other bit of a
-FAS-error frame, and every bit of any other frame, is the same in both. The timing of every port
-in cycles, the other registers and their reset values, the resets and the BIP-8 and payload error
-insertions do not change. Read ID to tell releases 1.5 and 1.6 from the releases before them.
 
 AXI4-Lite slave
 ===============
@@ -476,9 +421,8 @@ Register map
    * - ``0x000``
      - ID
      - RO
-     - ``0x4F54_0001``, ``0x4F54_0002`` in releases 1.5 and 1.6
-     - block identifier, which tells releases 1.5 and 1.6 from the earlier ones (see Releases 1.4
-       to 1.6)
+     - ``0x4F54_0002``
+     - block identifier
    * - ``0x004``
      - CONTROL
      - RW
@@ -587,8 +531,8 @@ alone.
    * - ERR_INSERT
      - 0
      - FAS
-     - 1 inverts FAS bytes 2 and 3 (the third OA1 and the first OA2) of one frame in releases 1.5
-       and 1.6, and the first OA1 byte in releases 1.0 to 1.4
+     - 1 inverts FAS bytes 2 and 3 (the third OA1 and the first OA2) of one frame, so that FAS
+       bytes 0 to 5 carry ``F6 F6 09 D7 28`` and the LLM
    * - ERR_INSERT
      - 1
      - BIP8

@@ -279,8 +279,11 @@ release-1.5``, and that commit's ``make signoff`` compares its final DEF with th
 Release 1.5 is the first metal revision of release 1.4. It keeps release 1.4's base layers, spare
 cells included, and has new metal and vias. A FAS error request (ERR_INSERT bit 0) now inverts FAS
 bytes 2 and 3 of one frame in place of byte 0, so a FAS-error frame carries ``F6 F6 09 D7 28`` and
-its LLM. A frame aligner that checks only 32 of the 48 FAS bits, as G.709's multilane annex
-allows, may leave byte 0 out, but it must check the OA1 to OA2 transition. The ID register reads
+its LLM, where releases 1.0 to 1.4 send ``09 F6 F6 28 28``. A frame aligner that checks only 32 of
+the 48 FAS bits, as G.709's multilane annex allows, may leave byte 0 out and then never sees the
+FAS error of releases 1.0 to 1.4, but it must check the OA1 to OA2 transition. The parity covers
+the inverted bytes as sent, so in a FAS-error frame sent with ``CONTROL.FEC_EN`` at 1 the parity of
+RS codewords 0, 2 and 3 of row 0 differs from release 1.4's as well. The ID register reads
 ``0x4F54_0002``, so that software can tell release 1.5 from releases 1.0 to 1.4, which read
 ``0x4F54_0001``. Nothing else changes at any port. The RTL, model and bench change is
 ``eco/eco2/``, applied on top of functional ECO 1's patched copy.
@@ -410,11 +413,12 @@ At commit ``3bd1d3b`` you build release 1.3 with ``make release-1.3``, which wri
 Release 1.2
 ===========
 
-Release 1.2 is a new layout of release 1.1's function, built to take back the area of hold
-repair. It lays out the same patched copy and synthesis as release 1.1, with no RTL or bench
-change, at release 1.1's outline, ports, pins, pin order and PHY views. Release 1.1 met hold at FF
-with 13,014 hold buffers (1,026.8 um2, 0.82 mW), and release 1.2 meets it with 2,406 hold cells
-(154.2 um2, 0.13 mW at the workload). The causes and the fixes are in ``runs/09_release_1_2.rst``:
+Release 1.2 is a new layout of release 1.1's function, built to take back the area of hold repair.
+It lays out the same patched copy and synthesis as release 1.1, with no RTL or bench change, at
+release 1.1's outline, ports, pins, pin order and PHY views. Releases 1.2 to 1.4 are the same as
+release 1.1 at every port. Release 1.1 met hold at FF with 13,014 hold buffers (1,026.8 um2, 0.82
+mW), and release 1.2 meets it with 2,406 hold cells (154.2 um2, 0.13 mW at the workload). The causes
+and the fixes are in ``runs/09_release_1_2.rst``:
 
 - The chains are ordered again once the clock tree is built, inside each clock domain by clock
   leaf, so that a shift hop stays within one leaf net or goes from a later leaf to an earlier one.
@@ -447,13 +451,17 @@ chain table in ``build/release_1_2/``, and ``make signoff-1.2`` signs it off.
 Release 1.1
 ===========
 
-Release 1.1 is functional ECO 1 on release 1.0's final layout. FEC encoder 5 computes the parity
-of codeword 5 of row 0 with OA2 (``28``) in FAS byte 5, while the byte is still sent as the LLM, as
-if the LLM were written in after the FEC. Release 1.0 computed that parity over the LLM, so a far
-end that puts OA2 back before decoding corrected one symbol in every frame whose LLM is not 40.
-Only those 16 parity bytes change at the ports (``doc/interface.rst``). The RTL and test changes
-are the patches in ``eco/eco1/``, which make applies to a copy. ``flow/eco1.tcl`` adds 12 cells in
-a fill window of release 1.0's final database, with no placed cell moved and 30 nets rerouted.
+Release 1.1 is functional ECO 1 on release 1.0's final layout. FEC encoder 5 computes the parity of
+codeword 5 of row 0 with OA2 (``28``) in FAS byte 5, while the byte is still sent as the LLM, as if
+the LLM were written in after the FEC. Release 1.0 computes that parity over the LLM, so a far end
+that puts OA2 back before decoding corrects one symbol in codeword 5 of row 0 of every release 1.0
+frame whose LLM is not 40 (``28``), which uses FEC margin and shows corrected errors on a clean
+link. Only those 16 parity bytes (byte 5 of block columns 239 to 254 of row 0) change at the ports,
+scrambled or not, and only in frames sent with ``CONTROL.FEC_EN`` at 1 whose LLM is not 40. The ID
+register reads ``0x4F54_0001`` in both releases, so software cannot tell them apart. The RTL and
+test changes are the patches in ``eco/eco1/``, which make applies to a copy. ``flow/eco1.tcl`` adds
+12 cells in a fill window of release 1.0's final database, with no placed cell moved and 30 nets
+rerouted.
 
 The release commit is ``03641be``. ``signoff run signoff/otu4_tx_eco1.toml --release`` on it gave
 ``SIGNOFF PASS`` (31 checks passed, nothing pending), with the frozen table against release 1.0's

@@ -187,20 +187,18 @@ Error insertion acts on whole frames, as taken at the frame start.
      - effect on the frame
    * - FAS
      - bytes 2 and 3 (the third OA1 and the first OA2) are inverted before the FEC, so the parity
-       covers them, and FAS bytes 0 to 5 carry ``F6 F6 09 D7 28`` and the LLM. Releases 1.0 to 1.4
-       invert byte 0 (the first OA1) to ``09`` instead.
+       covers them, and FAS bytes 0 to 5 carry ``F6 F6 09 D7 28`` and the LLM
    * - BIP-8
      - the SM BIP-8 byte is inverted before the FEC
    * - PAYLOAD
      - after the parity is computed, byte 0 of row 0, block column 1 is XORed with ``01``, so the
        far end corrects one symbol in codeword 0 of row 0 and the BIP-8 still matches
 
-Release 1.5 moved the FAS error from byte 0 to bytes 2 and 3, and release 1.6 keeps it there. A
-frame aligner needs to check only 32 of the 48 FAS bits, as ITU-T G.798 sets them, and that is
-why Annex C of ITU-T G.709 can take the third OA2 byte for the LLM (see FEC). An aligner that
-leaves byte 0 out never sees the FAS error of releases 1.0 to 1.4. Every aligner checks the OA1
-to OA2 transition to find the frame edge, so it sees an error in bytes 2 and 3. Like every FAS
-byte, the inverted bytes are sent unscrambled.
+The FAS error goes into bytes 2 and 3 because a frame aligner needs to check only 32 of the 48
+FAS bits, as ITU-T G.798 sets them, and may leave byte 0 out. That is also why Annex C of ITU-T
+G.709 can take the third OA2 byte for the LLM (see FEC). Every aligner checks the OA1 to OA2
+transition to find the frame edge, so it sees an error in bytes 2 and 3. Like every FAS byte, the
+inverted bytes are sent unscrambled.
 
 FEC
 ---
@@ -219,10 +217,10 @@ bit 7 is the coefficient of ``a^7``.
    g(x) = x^16 + 3b x^15 + 0d x^14 + 68 x^13 + bd x^12 + 44 x^11 + d1 x^10 + 1e x^9 + 08 x^8
         + a3 x^7 + 41 x^6 + 29 x^5 + e5 x^4 + 62 x^3 + 32 x^2 + 24 x + 3b
 
-In release 1.1 the parity of codeword 5 of row 0 is computed with OA2 (``28``) in byte 5. At
-row 0, block column 0, encoder 5 takes ``28`` in place of the LLM, while the block itself carries
-the LLM on to the scrambler and the lanes. Seen from the lanes, the LLM is written over the third
-OA2 byte after the FEC, so a far end must put ``28`` back in byte 5 before it decodes row 0.
+The parity of codeword 5 of row 0 is computed with OA2 (``28``) in byte 5. At row 0, block column
+0, encoder 5 takes ``28`` in place of the LLM, while the block itself carries the LLM on to the
+scrambler and the lanes. Seen from the lanes, the LLM is written over the third OA2 byte after the
+FEC, so a far end must put ``28`` back in byte 5 before it decodes row 0.
 
 This order follows ITU-T G.709, Annex C, "Adaptation of OTU3 and OTU4 over multichannel parallel
 interfaces". Under its heading "OTU4 16-byte increment distribution" the annex takes the third OA2
@@ -233,11 +231,6 @@ parallel lanes, the annex puts frame alignment, lane identifier recovery and mul
 "before error correction". A far end therefore decodes the FEC with OA2 in byte 5. Annex C was read
 as reprinted in the ITU publication "5G Basics: Core Network Aspects" (2017, in its part on
 transport aspects), not in the current edition of the Recommendation.
-
-Note that release 1.0 inserts the LLM before the FEC, so its parity covers the LLM byte. A far end
-that restores OA2 corrects one symbol in codeword 5 of row 0 of every release 1.0 frame whose LLM
-is not ``28`` (40), which uses FEC margin and shows corrected errors on a clean link. The two
-releases send the same frames apart from those 16 parity bytes, as the interface document states.
 
 With ``CONTROL.FEC_EN`` at 0 the parity bytes are sent as ``00``. Each encoder's feedback is one
 byte a cycle: one XOR with the top parity byte, a constant GF multiply for each of the 16
@@ -416,7 +409,7 @@ words and empty at 0.
 The depth does not change the throughput, because the reader fills the FIFO at core_clk rate,
 faster than the line empties it, and the FIFO stays nearly full. The depth only has to cover the
 reader's change of bank and the pointer synchronizer delay (two ser_clk and two core_clk cycles),
-which 8 words (11.4 ns of line time) do.
+which 8 words (11.4 ns of line time) do. The block is built with ``LANE_FIFO_DEPTH`` = 8.
 
 Lane transmitters
 -----------------
@@ -442,9 +435,6 @@ outputs directly on timed paths. Single requests (ERR_INSERT and SNAPSHOT) cross
 the core compares with its own copy every core_clk cycle, so that a request is seen exactly once.
 The frame and event counters count on core_clk and are read through snapshot registers. The
 register map is in the interface document.
-
-The ID register reads ``0x4F54_0001`` in releases 1.0 to 1.4 and ``0x4F54_0002`` in releases 1.5
-and 1.6, so that software can tell the metal revision by its ID.
 
 Throughput
 ==========
@@ -525,20 +515,19 @@ inputs. Every crossing is bounded by a maximum delay of 1.0 ns.
 There are two modes. In ``func`` the clocks above run. In ``shift``, ``test_mode`` switches every
 domain's clock root to scan_clk through a clock multiplexer. ``scan_en`` at 1 selects the scan
 inputs and opens every clock gate, and at 0 the flops take their functional inputs in a capture
-cycle. In release 1.3 the ``shift`` mode times the shift cycles and the capture cycle between them.
-``scan_en`` is not held constant there, so every clock gate passes scan_clk, and it is timed at the
-SE pin of every scan flop and clock gate. Releases 1.0 to 1.2 held ``scan_en`` at 1 in shift. That
-constant disables the rising-edge arc of the kit's clock gate, which left the flops behind the
-clock gates untimed in shift, and the SE pins were timed in no mode.
+cycle. The ``shift`` mode times the shift cycles and the capture cycle between them. ``scan_en``
+is not held constant there, so every clock gate passes scan_clk, and ``scan_en`` is timed at the SE
+pin of every scan flop and clock gate. It must not be set to a constant 1 in that mode, because the
+constant disables the rising-edge arc of the kit's clock gate and leaves the flops behind the clock
+gates untimed.
 
-Eight scan chains of at most about 1,600 flops each are stitched by location after the first
-global placement, with a lockup latch wherever a chain changes domain. In release 1.2 each chain is
-ordered again once the clock tree is built, inside each domain by clock leaf, and ends on the flop
-nearest its scan output; the order for the tester is the chain table of the hand-off. The
-divider flop, the reset
+Eight scan chains of at most about 1,600 flops each are stitched by location after the first global
+placement, with a lockup latch wherever a chain changes domain. Each chain is ordered again once
+the clock tree is built, inside each domain by clock leaf, and ends on the flop nearest its scan
+output. The order for the tester is the chain table of the hand-off. The divider flop, the reset
 synchronizers and the flops that are cleared asynchronously are not scanned. The kit's scan flops
-have no reset pin and only an inverted output, which the synchronous resets and the stitching
-allow for.
+have no reset pin and only an inverted output, which the synchronous resets and the stitching allow
+for.
 
 Resets
 ======
@@ -689,42 +678,10 @@ document.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``259f71f``. From then on an RTL change needs a reason from a report,
-a review or a failing test.
-
-Release 1.0 is built from this RTL. Release 1.1 adds functional ECO 1, which changes only the
-encoder input of FAS byte 5 (see FEC). Its RTL change is a patch in ``eco/eco1/`` that the build
-applies to a copy, so release 1.0 can still be rebuilt, and its layout is changed on release
-1.0's final database without moving a placed cell. Releases 1.2 to 1.4 keep release 1.1's
-function.
-
-Release 1.5 is ECO 2, the first metal revision of release 1.4. It moves the FAS error to bytes 2
-and 3 (see Overhead insertion) and makes the ID register read ``0x4F54_0002``, and nothing else
-changes at any port. It is made by rewiring the spare cells in release 1.4's base layers, so every
-cell of release 1.4 keeps its place and size and only wires, vias and pin connections change. Its
-RTL change is a patch in ``eco/`` that the build applies on top of ECO 1's patched copy.
-
-Release 1.6 makes ECO 2 again on release 1.4's base layers, with V4 and every layer above it held
-as release 1.4 has them, and supersedes release 1.5 as the metal revision. Its function, RTL
-patch and ID are release 1.5's.
-
-.. list-table:: Frozen RTL
-   :header-rows: 1
-   :widths: 50 50
-
-   * - item
-     - value
-   * - ``LANE_FIFO_DEPTH``
-     - 8
-   * - synthesized cells
-     - 45,523, of which 15,802 registers
-   * - synthesized area
-     - 22,477 um2 (7,586 um2 of standard cells and 14,891 um2 of SRAM Liberty area)
-   * - outline
-     - an L cut from a 237.6 x 237.6 um bounding box (56,454 um2), with the notch at
-       x > 118.8 um and y > 118.8 um, which leaves 42,340 um2
-   * - utilization over the L at synthesis
-     - 54% (with the SRAM footprints of 15,258 um2)
+The RTL in ``rtl/`` is release 2.0's, the frozen RTL with functional ECO 1 and ECO 2 written into
+it and the lane banks and resets repaired. An RTL change needs a reason from a report, a review or
+a failing test. The ECO patches of releases 1.1 to 1.6 stay in ``eco/`` and are built at commit
+``3bd1d3b``, as the releases document describes.
 
 References
 ==========
