@@ -127,6 +127,56 @@ dict for {name net} $touched {
   }
   incr changed
 }
+# Keep wires off the notch edges outside the span of the edge pins
+# The die ends at the notch, and the sign-off holds wires to the spacing rule against that edge,
+# while the router draws them up to the edge itself. A band on every signal layer along both
+# notch edges keeps them clear, and every signal net whose wiring reaches over a band is routed
+# again. Clock nets keep their routes, so that the trees stay as built; a clock wire in a band
+# would show as a violation of the detailed route below.
+set notch_band [expr {round(0.1 * $dbu)}]
+set notch_x [expr {round($notch_corner * $dbu)}]
+set die_x [expr {round($die_side * $dbu)}]
+set pin_low $die_x
+set pin_high 0
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box xMax] == $notch_x} {
+    set pin_low [expr {min($pin_low, [$box yMin])}]
+    set pin_high [expr {max($pin_high, [$box yMax])}]
+  }
+}
+set pin_margin [expr {round(1.0 * $dbu)}]
+set bands [list \
+  [list [expr {$notch_x - $notch_band}] [expr {$notch_x - $notch_band}] $notch_x [expr {$pin_low - $pin_margin}]] \
+  [list [expr {$notch_x - $notch_band}] [expr {$pin_high + $pin_margin}] $notch_x $die_x] \
+  [list $notch_x [expr {$notch_x - $notch_band}] $die_x $notch_x]]
+foreach band $bands {
+  lassign $band x0 y0 x1 y1
+  foreach layer $notch_band_layers {
+    create_obstruction -region [list [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+      [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]] -layer $layer
+  }
+}
+set band_nets 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set box [$wire getBBox]
+  foreach band $bands {
+    lassign $band x0 y0 x1 y1
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      odb::dbWire_destroy $wire
+      incr band_nets
+      incr changed
+      break
+    }
+  }
+}
+summary_line "notch edge bands: [llength $bands] on $notch_band_layers, edge pins from [format %.3f [expr {double($pin_low) / $dbu}]]\
+  to [format %.3f [expr {double($pin_high) / $dbu}]] um, $band_nets nets routed again"
+
 global_route -end_incremental
 puts "eco: $changed nets changed"
 flow_hook eco_repaired

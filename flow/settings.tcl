@@ -51,6 +51,7 @@ set clock_layers M4-M7
 set pin_layer_vertical_edge M4
 set pin_layer_horizontal_edge M5
 set notch_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9}
+set notch_band_layers {M1 M2 M3 M4 M5 M6 M7}
 
 # Macro keep-outs
 set macro_halo 2.0
