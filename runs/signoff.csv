@@ -1,18 +1,18 @@
 name,figure,value
 otu4_tx,bench_line_mbps,111810
-otu4_tx,cell_area_um2,10325.1
+otu4_tx,cell_area_um2,9576.28
 otu4_tx,core_area_um2,54419.6
 otu4_tx,die_area_um2,56453.8
 otu4_tx,excepted_endpoints,436
-otu4_tx,exceptions,12
-otu4_tx,hold_slack_ns,0.014532
+otu4_tx,exceptions,11
+otu4_tx,hold_slack_ns,0.012053
 otu4_tx,max_delays_ns,1
 otu4_tx,period_ns,1
-otu4_tx,power_mw,106.445
-otu4_tx,setup_slack_ns,0.150462
-otu4_tx,synth_cells,45513
-otu4_tx,timed_endpoints,68506
-otu4_tx,wire_length_um,564775
+otu4_tx,power_mw,106.43
+otu4_tx,setup_slack_ns,0.117952
+otu4_tx,synth_cells,45781
+otu4_tx,timed_endpoints,84164
+otu4_tx,wire_length_um,600061
 otu4_tx_1_2,bench_line_mbps,111810
 otu4_tx_1_2,cell_area_um2,9448.29
 otu4_tx_1_2,core_area_um2,54419.6
