@@ -38,8 +38,8 @@ come from that release's own run.
      - new layout of the repaired RTL, with ECO 1 and ECO 2 in the RTL and spare cells in its fill,
        every mask new
      - R14
-     - ``-``
-     - ``-``
+     - ``253591c``
+     - ``4ff35d151eb94f48d937916d934d0640b51de33d184942b196561fbffe095080``
    * - 1.6
      - ECO 2 again on release 1.4's spares, with V4 and every layer above it held, superseded by
        release 2.0
@@ -142,10 +142,12 @@ fails unless the PHY views rebuilt from the layout equal ``views/``, and holds t
 tree, with the spare flops as the one exception). Its goals are no cell moved or removed and a hold
 slack of at least 10 ps. Since every mask is new, no frozen table against an earlier release, no
 released DEF and no mask list apply. ``make signoff`` builds the release, signs it off and then runs
-the own checks, ``make handoff-check`` and ``make path-report`` on its layout.
+the own checks, ``make handoff-check``, ``make path-report`` and ``make bench-rate`` on its layout.
 
-The release run is R14. Its release commit and the hash of its final DEF go into the table above
-once that run has passed.
+The release run is R14 (``runs/14_release_2_0.rst``): ``signoff run signoff/otu4_tx.toml --release``
+on commit ``253591c`` gave ``SIGNOFF PASS``, 31 checks passed, with antenna, levels and faults not
+applicable. The spare stage put 1,150 spare cells in 61 tiles, 55 of them flops, and moved,
+removed or resized no cell. ``make signoff`` also runs the testbench's rate runs.
 
 Release 1.6
 ===========

@@ -408,8 +408,8 @@ words and empty at 0.
 
 The depth does not change the throughput, because the reader fills the FIFO at core_clk rate,
 faster than the line empties it, and the FIFO stays nearly full. The depth only has to cover the
-reader's change of bank and the pointer synchronizer delay (two ser_clk and two core_clk cycles),
-which 8 words (11.4 ns of line time) do. The block is built with ``LANE_FIFO_DEPTH`` = 8.
+reader's wait for the pack register's write (at most 3 cycles) and the pointer synchronizer delay
+(two ser_clk and two core_clk cycles), which 8 words (11.4 ns of line time) do. The block is built with ``LANE_FIFO_DEPTH`` = 8.
 
 Lane transmitters
 -----------------

@@ -7,7 +7,7 @@ as placed in um2. Cells as placed are counted after global placement and its rep
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
 ``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
-``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10), ``11_release_1_4.rst`` (R11), ``12_release_1_5.rst`` (R12) and ``13_release_1_6.rst`` (R13).
+``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10), ``11_release_1_4.rst`` (R11), ``12_release_1_5.rst`` (R12), ``13_release_1_6.rst`` (R13) and ``14_release_2_0.rst`` (R14a, R14).
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +316,39 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - 0
      - 9,448 + 99.9
      - 50,397
+   * - R14 layouts 1 to 4
+     - ``5b5ecae``, working tree
+     - new layout of the repaired RTL: the spare stage stopped on a tile whose free runs were too
+       short (runs 1 to 3), lane 3's pins spread 86.7 ps at SS after routing (runs 1 to 3), the
+       clock tree stage stopped in the scan reorder on a dont_touch net (run 4); flow's figures of
+       run 1
+     - +117.0
+     - 0
+     - +16.9
+     - 0
+     - 0
+     - not run
+     - not counted
+   * - R14a
+     - ``029b0e1``
+     - full sign-off of release 2.0's first complete layout with ``--record``: 29 checks passed,
+       ``routing`` failed on five M4 wires of four nets within 0.05 um of the notch edge
+     - +118.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,476 + 99.9
+     - 49,681
+   * - R14
+     - ``253591c``
+     - full sign-off of release 2.0 with ``--release`` in the working build: PASS, 31 checks,
+       antenna, levels and faults not applicable; 71 nets routed again off the notch edges, 1,150
+       spares added, no cell moved, removed or resized
+     - +117.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,476 + 99.9
+     - 49,681
