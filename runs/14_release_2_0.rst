@@ -204,8 +204,9 @@ is this run's lane table.
 What was not run or is open
 ---------------------------
 
-- The sign-off's DRC drew 116 of the die's 576 windows, all clean; the other windows were not
-  checked.
+- The sign-off's DRC drew 116 of the die's 576 windows, all clean. Three more runs of the DRC
+  alone on R14's layout, seeds 1 to 3, drew 54, 37 and 21 windows more, all clean, so 220 of the
+  L's 432 windows are checked (``scripts/drc_windows.py``) and 212 are not.
 - The rate runs and the unit tests ran in the working build; the mapper gaps of 400 cycles are
   checked from the state after a reset, one gap at a time.
 - The reset inputs' 6 ns minimum high time is derived, not simulated.

@@ -115,8 +115,9 @@ These items are open, missed or estimated, as the run records say:
 - The clean `make signoff SIGNOFF_FLAGS=--release` of a fresh clone is recorded in its commit's
   closing note, not here, since the README is part of the commit that it checks. Run R14 and its
   own checks ran in the working build, on the layout that `make release` built there.
-- The sign-off's DRC draws a sample of the die's 576 windows in each run: run R14 drew 116, all
-  clean. The other windows were not checked.
+- The sign-off's DRC draws a sample of the die's 576 windows in each run. Run R14 and three more
+  seeds of its DRC alone (`--only drc --seed 1` to `3`, each with its own `--out`) drew 220 of the
+  L's 432 windows (`scripts/drc_windows.py`), all clean. The other 212 were not checked.
 - Timing through the SRAMs and their power rest on the kit's typical-only abstract views, derated
   by 10%, and on the specification's assumed 6 and 5 mW per macro, so those figures are estimates.
 - IR drop is fed over the block's own M9 pins with ideal supplies; the chip's bump plan is not
