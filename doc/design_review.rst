@@ -174,8 +174,9 @@ faults, N1 to N9, and the plan was fixed as the table gives before the layout.
      - medium
      - While either side is in reset, and for 2 core_clk cycles after, the core copy follows the
        toggle without raising a request.
-     - test=reset_axi and test=reset_core after an odd number of insertions, checking that no error
-       appears, and test=axi_cases.
+     - test=axi_cases (an AXI, a ser and a core reset, each after an odd number of BIP-8 and
+       payload requests, with no error appearing after them) and test=reset_core (a core reset
+       after one request of each kind, with no error appearing after it).
    * - R4
      - The rotation brings blocks for one physical lane 3 cycles apart at a frame boundary, and a
        lane map change there 1 cycle apart. The first block of the new frame overwrote the staging
@@ -589,7 +590,8 @@ faults, N1 to N9, and the plan was fixed as the table gives before the layout.
      - medium
      - The guard takes ``core_reset`` at once, which is allowed because ``core_reset`` clears every
        flop that the guard reaches.
-     - ``test=reset_core``, ``test=fas_error_and_id``.
+     - ``test=reset_core`` (one request of each kind written a few cycles before each of two core
+       resets, and no insertion in any frame checked after them), ``test=fas_error_and_id``.
    * - N8
      - The reset table could be read as clearing the sequencer's copy of the settings on an AXI
        reset, which would shift a lane's groups for good.
