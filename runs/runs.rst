@@ -7,7 +7,7 @@ as placed in um2. Cells as placed are counted after global placement and its rep
 included and taps, fill, tree and hold buffers left out (``scripts/cell_count.py`` from R07 on).
 Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
 ``05_first_signoff.rst`` (R05), ``06_signoff.rst`` (R06), ``07_release.rst`` (R07) and
-``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10), ``11_release_1_4.rst`` (R11), ``12_release_1_5.rst`` (R12), ``13_release_1_6.rst`` (R13) and ``14_release_2_0.rst`` (R14a, R14).
+``08_release_1_1.rst`` (R08), ``09_release_1_2.rst`` (R09), ``10_release_1_3.rst`` (R10), ``11_release_1_4.rst`` (R11), ``12_release_1_5.rst`` (R12), ``13_release_1_6.rst`` (R13), ``14_release_2_0.rst`` (R14a, R14) and ``15_release_2_0_bench.rst`` (R15).
 
 .. list-table::
    :header-rows: 1
@@ -345,6 +345,18 @@ Records: ``01_first_synthesis.rst`` (R01 to R03), ``04_first_route.rst`` (R04),
      - full sign-off of release 2.0 with ``--release`` in the working build: PASS, 31 checks,
        antenna, levels and faults not applicable; 71 nets routed again off the notch edges, 1,150
        spares added, no cell moved, removed or resized
+     - +117.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 9,476 + 99.9
+     - 49,681
+   * - R15
+     - ``bc98725``
+     - full sign-off of release 2.0 with ``--release`` in the working build, with the testbench's
+       check of error requests pending at a core reset: PASS, 31 checks, antenna, levels and faults
+       not applicable; the same final DEF as R14
      - +117.9
      - 0
      - +12.1

@@ -23,7 +23,10 @@ the hatched notch at the top right belongs to the SerDes TX block (`make picture
 Every figure is from run R14 (`runs/14_release_2_0.rst`), the sign-off of release 2.0 on commit
 `253591c`, at SS 0.63 V 100 C with 5% OCV for setup and at FF for hold, on the parasitics that
 the sign-off extracts, unless the row names another target. `signoff run signoff/otu4_tx.toml
---release` gave `SIGNOFF PASS` (31 checks passed, and antenna, levels and faults not applicable, as the table gives). Release 2.0 is a new layout of the RTL, every mask included, with
+--release` gave `SIGNOFF PASS` (31 checks passed, and antenna, levels and faults not applicable, as the table gives). Run R15 (`runs/15_release_2_0_bench.rst`) signed the same layout
+(the same final DEF) off again on commit `bc98725`, whose testbench also checks that a core reset
+clears the pending error requests: `SIGNOFF PASS` with 31 checks and every figure of the table
+equal to R14's. Release 2.0 is a new layout of the RTL, every mask included, with
 the spare cells in its fill; it supersedes release 1.6 (see `doc/releases.rst`).
 
 | target | limit | measured | checked by |
@@ -113,8 +116,8 @@ at commit `3bd1d3b` with the make targets of that commit (`doc/releases.rst`).
 These items are open, missed or estimated, as the run records say:
 
 - The clean `make signoff SIGNOFF_FLAGS=--release` of a fresh clone is recorded in its commit's
-  closing note, not here, since the README is part of the commit that it checks. Run R14 and its
-  own checks ran in the working build, on the layout that `make release` built there.
+  closing note, not here, since the README is part of the commit that it checks. Runs R14 and R15
+  and their own checks ran in the working build, on the layout that `make release` built there.
 - The sign-off's DRC draws a sample of the die's 576 windows in each run. Run R14 and three more
   seeds of its DRC alone (`--only drc --seed 1` to `3`, each with its own `--out`) drew 220 of the
   L's 432 windows (`scripts/drc_windows.py`), all clean. The other 212 were not checked.
